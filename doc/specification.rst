@@ -1,0 +1,229 @@
+Loveland-PRE specification
+==========================
+
+Loveland-PRE estimates the pulse response and the intersymbol-interference
+residual of each lane of an octal PAM4 SerDes macro. A lane DSP hands over a
+burst of 768 symbols, the block replays it through a least-mean-squares
+estimator of ``TAPS`` pulse-response taps for a programmed number of passes,
+collects the residual statistics of the last passes by decided level, and
+reduces them to per-level variances and a signal-to-noise margin. Software
+configures the block and reads its results over AHB-Lite.
+
+The block is built on ASAP7 as eight instances of a hardened lane tile,
+``lane_tile``, under a top, ``estimator``, that holds the capture and table
+memories, the lane feeders, the shared analysis unit, the register file and
+the AHB-Lite slave. Ports, registers and cycle rules are given in the
+interface manual (``doc/interface.rst``). The floorplan and pin orders are
+in ``doc/floorplan.rst`` and ``doc/pin_order.rst``, and the flow in
+``doc/flow.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Compute clock ``clk_core``
+     - 1.125 GHz (888 ps)
+   * - Fabric clock ``clk_fabric``
+     - 500 MHz (2.0 ns), asynchronous to ``clk_core``
+   * - Scan shift
+     - 100 MHz on both clock ports
+   * - Corners
+     - setup and hold at SS, 0.63 V, 100 C with maximum RC; hold also at FF
+       with minimum RC; 5% OCV
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold
+   * - Throughput
+     - one capture word a cycle on every lane, 256 cycles a pass
+   * - Threshold voltage
+     - SLVT on at most 32% of the cells of each level and overall
+   * - Layers
+     - tile signals M2 to M6, top signals M2 to M7, M8 and M9 power only
+   * - Static IR drop
+     - 3% of the supply, 2.5% at the top and 0.5% in the tile
+
+Data flow
+---------
+
+Each lane has a capture port, a capture memory (``fakeram7_256x32``), a
+replay sequencer, its tile, a table updater and a table memory
+(``fakeregfile_128x64``). Software writes the lane's configuration and arms
+it. The lane then raises ready, and the DSP's next start word opens a burst
+of 256 words that the port writes into the capture memory while the lane's
+table is cleared. The sequencer then replays the burst into the tile for
+passes 0 to ``last_pass``, one word a cycle with no gap between passes.
+
+The tile reconstructs each symbol from the estimates and the delayed
+decisions, rounds the sum to the ADC grid, subtracts it from the sample
+that sits at the cursor and saturates the residual to 10 bits. It
+correlates the residual with every delayed decision in 24-bit saturating
+accumulators and, at the end of each pass, adds each accumulator scaled by
+the programmed shift to its estimate. The residual of symbol 0 of every
+reconstructed word is squared and sent to the top with its sign, a fixed
+``VAR_LATENCY`` cycles after the word entered the tile.
+
+The top forms each square's bin from its own copy of the replayed
+decisions and updates the lane's table word of that bin, a count and a sum
+of squares, from pass ``stats_first`` on. When the last pass has drained,
+the lane waits for the shared analysis unit, which reads the 128 bins and
+the main-cursor estimate and writes four per-level variances, the margin
+and the flags. Only then does the lane return to idle, so a new burst can
+never overwrite a table or an estimate that is still to be analysed. The
+arithmetic is defined exactly in the interface manual, and the reference
+model in ``model/`` follows it bit for bit.
+
+Tap count
+---------
+
+``TAPS`` sets the tile's size more than any other choice. The plan allows
+32 to 48 taps, with 40 planned, and the count is set from the first
+synthesis to bring the tile nearest 26,000 cells. The record of that
+synthesis is in ``runs/``.
+
+Latencies and margins
+---------------------
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - feed register, decision and sample delay lines
+   * - 1
+     - term select (``+-h``, ``+-3h``) and the first carry-save levels
+   * - 2
+     - the remaining carry-save levels
+   * - 3
+     - carry-propagate add and rounding
+   * - 4
+     - residual and saturation
+   * - 5
+     - square, and the residual copies for the correlator
+   * - 6
+     - variance register; accumulation
+
+The variance latency, 6 cycles from the feed register to the variance
+register, is within the 10 cycles that the top's alignment allows, and does
+not depend on the cursor, because the tile compares reconstruction ``n``
+with the sample ``n - c`` from a short sample delay line.
+
+End-of-pass update
+~~~~~~~~~~~~~~~~~~
+
+The first word of the next pass that is reconstructed is word
+``floor((TAPS - 1) / 3)``, which enters the feed register in cycle
+``256 + floor((TAPS - 1) / 3)`` when passes follow each other without a gap.
+Every estimate, and every stored ``3 h[k]``, must therefore be written by
+cycle ``255 + floor((TAPS - 1) / 3)``: 268 at 40 taps and 265 at 32. The
+last word of a pass enters in cycle 255 and is accumulated in cycle 261.
+The estimates are written at the end of the following cycle and their
+``3 h`` copies one cycle later, so the last write lands in cycle 263, with
+5 cycles of margin at 40 taps and 2 at 32.
+
+AHB handshake
+~~~~~~~~~~~~~
+
+The core completes every access within 16 core cycles (18 ns). The longest
+that an access taken just before a fabric reset can keep the acknowledge
+high is the request synchronizer (2 core cycles), the access, the
+acknowledge synchronizer (2 fabric cycles), the request's fall seen by the
+core (2 core cycles) and the acknowledge's fall seen by the fabric (2
+fabric cycles), about 30 ns. The fabric side's hold-off of 32 fabric cycles
+(64 ns) after its reset covers it with a factor of two.
+
+The core's ready flag stays low for 8 core cycles (7.1 ns) after the table
+clear, longer than the 3 fabric cycles (6 ns) that the fabric side takes to
+see it, so a core reset of any length is seen by the fabric side.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``capN_word``
+     - ``clk_core``
+     - 355 ps max, 0 min
+     -
+   * - ``capN_ready``
+     - ``clk_core``
+     -
+     - 400 ps max, 0 min
+   * - ``ahb_*``
+     - ``clk_fabric``
+     - 1.0 ns max, 0 min
+     - 1.0 ns max, 0 min
+   * - every port in ``shift``
+     - test clock
+     - 4.0 ns max, 0 min
+     - 4.0 ns max, 0 min
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF, and
+port delays count from the mean clock arrival at the registers. Each
+capture word is registered at the port, which leaves 506 ps (888 - 355 - 27)
+for the input buffer, the wire and the port register's setup. Each ready is
+a register output, which leaves 461 ps to the pin. The tile's own port
+budgets are derived in ``doc/flow.rst`` from the top's registers beside
+each tile.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks the tiles, the memories and all top logic except the
+AHB-Lite slave, which ``clk_fabric`` clocks. Only three signals cross
+between the domains, each through a two-stage synchronizer: the request,
+the acknowledge and the core's ready flag. The held request and the held
+read data cross as qualified data, stable while the signal that qualifies
+them is high.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every other flip-flop has a synchronous
+reset or none. The core reset reaches each tile through a register per
+lane. A core reset alone aborts every lane and makes the fabric side answer
+ERROR, and a fabric reset alone leaves the lanes running. The cycle rules
+of both are in the interface manual.
+
+Every flip-flop is a scan flip-flop except those of the reset
+synchronizers, because ASAP7 has no scan flip-flop with an asynchronous
+reset. Chains stay inside one clock domain: four in each tile, four for the
+top's core-domain logic and one for its fabric-domain logic. Clock gates
+are ``ICGx1`` cells behind the wrapper ``clock_gate``, whose test enable is
+``scan_en``. Each wrapper ORs its domain's synchronous reset into its
+enable, so registers behind a closed gate are reset too. In ``shift`` mode
+``scan_en`` and ``test_mode`` are 1, both clock ports carry 10 ns test
+clocks, and the reset synchronizers pass their reset ports through.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top's M8 and M9 mesh covers the die and drops to the tiles
+and to the memory grids. The 3% static drop is shared as 2.5% at the top,
+from the feed points to the tile pins, and 0.5% in the tile, because the
+drops of the two levels add. The feed points model the switch's bump array
+over the block as points along the M9 straps under each bump's pad. IR
+analysis takes 1.5 mW for each capture memory and 2.5 mW for each table
+memory.
+
+Verification
+------------
+
+The reference model in ``model/`` is written from this specification and
+the interface manual, and ``tests/gen_cases.py`` draws the test bursts and
+writes the expected results into ``tests/cases/``. The top-level testbench
+``tb/estimator_tb.sv`` and the tile testbench ``tb/lane_tile_tb.sv`` check
+the design against them. The workload run of the top-level testbench runs
+all eight lanes in parallel for several passes and prints the throughput
+as ``FIGURE cycles_per_pass``. The directed runs cover the cases of the
+design review (``doc/design_review.rst``).
