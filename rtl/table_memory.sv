@@ -1,0 +1,26 @@
+module table_memory
+  import estimator_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  read_enable,
+  input  logic [BIN_BITS-1:0]   read_address,
+  output logic [TABLE_BITS-1:0] read_data,
+  input  logic                  write_enable,
+  input  logic [BIN_BITS-1:0]   write_address,
+  input  logic [TABLE_BITS-1:0] write_data,
+  input  logic [TABLE_BITS-1:0] write_mask
+);
+
+  fakeregfile_128x64 u_regfile (
+    .rclk     (clk),
+    .ren_in   (read_enable),
+    .raddr_in (read_address),
+    .rdata_out(read_data),
+    .wclk     (clk),
+    .wen_in   (write_enable),
+    .waddr_in (write_address),
+    .wdata_in (write_data),
+    .wmask_in (write_mask)
+  );
+
+endmodule
