@@ -101,45 +101,55 @@ module ahb_slave (
   always_comb begin
     next_state = slave_state;
     launch = 1'b0;
-    case (slave_state)
-      SLAVE_DATA,
-      SLAVE_START: begin
-        if (!core_available) begin
-          next_state = SLAVE_ERROR_FIRST;
-        end else if (!acknowledge_sync) begin
-          next_state = SLAVE_WAIT;
-          launch = 1'b1;
-        end else begin
-          next_state = SLAVE_START;
-        end
-      end
-      SLAVE_WAIT: begin
-        if (!core_available) begin
-          next_state = SLAVE_ERROR_FIRST;
-        end else if (acknowledge_sync && held_error) begin
-          next_state = SLAVE_ERROR_FIRST;
-        end else if (acknowledge_sync) begin
-          next_state = SLAVE_OKAY;
-        end
-      end
-      SLAVE_ERROR_FIRST: begin
+    // A fabric reset drops the transfer in flight, since the master is reset
+    // too. A transfer that starts while the synchronizer still holds the
+    // reset, after the port has been released, ends in ERROR.
+    if (reset) begin
+      if (slave_state == SLAVE_ERROR_FIRST) begin
         next_state = SLAVE_ERROR_LAST;
+      end else if (transfer) begin
+        next_state = SLAVE_ERROR_FIRST;
+      end else begin
+        next_state = SLAVE_IDLE;
       end
-      default: begin
-        if (transfer && refused) begin
-          next_state = SLAVE_ERROR_FIRST;
-        end else if (transfer) begin
-          next_state = SLAVE_DATA;
-        end else begin
-          next_state = SLAVE_IDLE;
+    end else begin
+      case (slave_state)
+        SLAVE_DATA,
+        SLAVE_START: begin
+          if (!core_available) begin
+            next_state = SLAVE_ERROR_FIRST;
+          end else if (!acknowledge_sync) begin
+            next_state = SLAVE_WAIT;
+            launch = 1'b1;
+          end else begin
+            next_state = SLAVE_START;
+          end
         end
-      end
-    endcase
+        SLAVE_WAIT: begin
+          if (!core_available) begin
+            next_state = SLAVE_ERROR_FIRST;
+          end else if (acknowledge_sync && held_error) begin
+            next_state = SLAVE_ERROR_FIRST;
+          end else if (acknowledge_sync) begin
+            next_state = SLAVE_OKAY;
+          end
+        end
+        SLAVE_ERROR_FIRST: begin
+          next_state = SLAVE_ERROR_LAST;
+        end
+        default: begin
+          if (transfer && refused) begin
+            next_state = SLAVE_ERROR_FIRST;
+          end else if (transfer) begin
+            next_state = SLAVE_DATA;
+          end else begin
+            next_state = SLAVE_IDLE;
+          end
+        end
+      endcase
+    end
   end
 
-  // The transfer sequence and its response flops have no reset. The reset
-  // clears the synchronizers and the startup window instead, so a transfer
-  // during or just after the reset ends in ERROR rather than a silent OKAY.
   always_ff @(posedge clk) begin
     slave_state <= next_state;
     ahb_hreadyout <= next_state == SLAVE_IDLE || next_state == SLAVE_ERROR_LAST || next_state == SLAVE_OKAY;
