@@ -1,7 +1,7 @@
 package estimator_pkg;
 
   // sizing
-  localparam int TAPS = 40;
+  localparam int TAPS = 32;
   localparam int LANES = 8;
   localparam int TAP_INDEX_BITS = 6;
 

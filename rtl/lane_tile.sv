@@ -33,7 +33,6 @@ module lane_tile
   localparam int PRODUCT_BITS = RESIDUAL_BITS + 2;
 
   // cycles after the feed register
-  localparam int SAMPLE_STAGE = 2;
   localparam int PRODUCT_STAGE = 5;
 
   // priming
@@ -42,12 +41,13 @@ module lane_tile
 
   // decision and sample lines, newest symbol at index 0
   localparam int LEVEL_LINE = SYMBOLS_PER_WORD * (PRODUCT_STAGE + 1) + TAPS - 1;
-  localparam int SAMPLE_LINE = SYMBOLS_PER_WORD * (SAMPLE_STAGE + 1) + (1 << CURSOR_BITS) - 1;
+  localparam int SAMPLE_LINE = SYMBOLS_PER_WORD + (1 << CURSOR_BITS) - 1;
 
   // The end-of-pass step reads one row of taps a cycle in every update
-  // unit. Rows are limited so that the last estimate write lands at least
-  // one cycle before the first reconstructed word of the next pass.
-  localparam int UPDATE_ROWS = FIRST_WORD - 8;
+  // unit. A row is written 8 cycles after the last word is in the feed
+  // register, and the last row must be written by the end of the cycle
+  // before the first reconstructed word of a following pass is there.
+  localparam int UPDATE_ROWS = FIRST_WORD - 7;
   localparam int UPDATE_UNITS = (TAPS + UPDATE_ROWS - 1) / UPDATE_ROWS;
   localparam int STEP_ROWS = (TAPS + UPDATE_UNITS - 1) / UPDATE_UNITS;
 
@@ -163,20 +163,23 @@ module lane_tile
     sample_history <= sample_line[SAMPLE_LINE-SYMBOLS_PER_WORD-1:0];
   end
 
-  // sample at the cursor
-  logic [SYMBOLS_PER_WORD-1:0][SAMPLE_BITS-1:0] cursor_sample;
+  // sample at the cursor, taken with the word and delayed to the residual
+  logic [3:1][SYMBOLS_PER_WORD-1:0][SAMPLE_BITS-1:0] cursor_sample;
 
   always_ff @(posedge clk_core) begin
     for (int symbol = 0; symbol < SYMBOLS_PER_WORD; symbol++) begin
-      cursor_sample[symbol] <= sample_line[SYMBOLS_PER_WORD*SAMPLE_STAGE+SYMBOLS_PER_WORD-1-symbol+int'(cfg_cursor_q)];
+      cursor_sample[1][symbol] <= sample_line[SYMBOLS_PER_WORD-1-symbol+int'(cfg_cursor_q)];
     end
+    cursor_sample[3:2] <= cursor_sample[2:1];
   end
 
-  // end-of-pass step
+  // end-of-pass step, with the shift and update enable of its own pass
   logic [STEP_ROWS+1:0] step;
   logic [STEP_ROWS-1:0] row_write;
   logic writing;
   logic step_clear;
+  logic [SHIFT_BITS-1:0] step_shift;
+  logic step_update;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
@@ -186,7 +189,14 @@ module lane_tile
     end
   end
 
-  assign row_write = step[STEP_ROWS+1:2] & {STEP_ROWS{cfg_update_q}};
+  always_ff @(posedge clk_core) begin
+    if (pass_word && feed_last_q) begin
+      step_shift <= cfg_shift_q;
+      step_update <= cfg_update_q;
+    end
+  end
+
+  assign row_write = step[STEP_ROWS+1:2] & {STEP_ROWS{step_update}};
   assign writing = |row_write;
   assign step_clear = step[STEP_ROWS-1];
 
@@ -230,8 +240,13 @@ module lane_tile
   end
 
   // update units
+  logic [TERM_BITS-1:0] write_extended;
+  logic [TERM_BITS-1:0] write_triple;
   logic [UPDATE_UNITS-1:0][ESTIMATE_BITS-1:0] estimate_bus;
   logic [UPDATE_UNITS-1:0][TERM_BITS-1:0] triple_bus;
+
+  assign write_extended = TERM_BITS'(signed'(est_wdata_q));
+  assign write_triple = write_extended + {write_extended[TERM_BITS-2:0], 1'b0};
 
   for (genvar unit = 0; unit < UPDATE_UNITS; unit++) begin : gen_unit
     localparam int FIRST = unit * STEP_ROWS;
@@ -244,8 +259,9 @@ module lane_tile
       .reset(reset),
       .read_step(step[COUNT-1:0]),
       .writing(writing),
-      .shift(cfg_shift_q),
+      .shift(step_shift),
       .write_data(est_wdata_q),
+      .write_triple(write_triple),
       .accumulators(accumulators[FIRST+:COUNT]),
       .estimates(estimates[FIRST+:COUNT]),
       .estimate_bus(estimate_bus[unit]),
@@ -287,7 +303,7 @@ module lane_tile
     logic [DIFFERENCE_BITS-1:0] difference;
     logic [DIFFERENCE_BITS-RESIDUAL_BITS:0] high;
 
-    assign difference = DIFFERENCE_BITS'(signed'(cursor_sample[symbol])) - DIFFERENCE_BITS'(signed'(rounded[symbol]));
+    assign difference = DIFFERENCE_BITS'(signed'(cursor_sample[3][symbol])) - DIFFERENCE_BITS'(signed'(rounded[symbol]));
     assign high = difference[DIFFERENCE_BITS-1:RESIDUAL_BITS-1];
 
     // symbols that are not reconstructed leave a zero residual
@@ -304,8 +320,8 @@ module lane_tile
 
   // residual copies, one set per group of taps
   logic [SYMBOLS_PER_WORD-1:0][PRODUCT_BITS-1:0] triple_residual;
-  (* keep *) logic [GROUPS-1:0][SYMBOLS_PER_WORD-1:0][RESIDUAL_BITS-1:0] residual_copy;
-  (* keep *) logic [GROUPS-1:0][SYMBOLS_PER_WORD-1:0][PRODUCT_BITS-1:0] triple_residual_copy;
+  logic [GROUPS-1:0][SYMBOLS_PER_WORD-1:0][RESIDUAL_BITS-1:0] residual_copy;
+  logic [GROUPS-1:0][SYMBOLS_PER_WORD-1:0][PRODUCT_BITS-1:0] triple_residual_copy;
 
   for (genvar symbol = 0; symbol < SYMBOLS_PER_WORD; symbol++) begin : gen_triple
     logic [PRODUCT_BITS-1:0] extended;
@@ -314,6 +330,8 @@ module lane_tile
     assign triple_residual[symbol] = extended + {extended[PRODUCT_BITS-2:0], 1'b0};
   end
 
+  // kept, so that synthesis does not merge the copies back into one
+  (* keep *)
   always_ff @(posedge clk_core) begin
     for (int group = 0; group < GROUPS; group++) begin
       residual_copy[group] <= residual;

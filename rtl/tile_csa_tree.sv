@@ -35,8 +35,9 @@ module tile_csa_tree #(
   localparam int LEVELS = level_count();
   localparam int PIPELINE_LEVEL = (REGISTERED_LEVEL == 0) ? LEVELS : REGISTERED_LEVEL;
 
-  // each compressor frees bit 0 of its carry row, so compressor j of the
-  // whole tree takes carries[j]; those used after the register are delayed
+  // Each compressor frees bit 0 of its carry row, where compressor j of the
+  // tree takes carries[j]. Carries used after the register are delayed with
+  // the rows.
   localparam int EARLY_CARRIES = ROWS - rows_after(PIPELINE_LEVEL);
   localparam int LATE_CARRIES = CARRIES - EARLY_CARRIES;
 

@@ -1,22 +1,22 @@
 module tile_tap
   import estimator_pkg::*;
 (
-  input  logic                                                clk,
-  input  logic                                                reset,
-  input  logic                                                scan_en,
-  input  logic                                                estimate_load,
-  input  logic [ESTIMATE_BITS-1:0]                            estimate_bus,
-  input  logic [ESTIMATE_BITS+1:0]                            triple_bus,
-  input  logic [SYMBOLS_PER_WORD-1:0][1:0]                  term_levels,
-  output logic [SYMBOLS_PER_WORD-1:0][ESTIMATE_BITS+1:0]      terms,
-  output logic [SYMBOLS_PER_WORD-1:0]                         term_negate,
-  input  logic                                                accumulator_clk,
-  input  logic                                                accumulator_clear,
-  input  logic [SYMBOLS_PER_WORD-1:0][1:0]                  product_levels,
-  input  logic [SYMBOLS_PER_WORD-1:0][RESIDUAL_BITS-1:0]      residuals,
-  input  logic [SYMBOLS_PER_WORD-1:0][RESIDUAL_BITS+1:0]      triple_residuals,
-  output logic [ESTIMATE_BITS-1:0]                            estimate,
-  output logic [ACCUMULATOR_BITS-1:0]                         accumulator
+  input  logic                                           clk,
+  input  logic                                           reset,
+  input  logic                                           scan_en,
+  input  logic                                           estimate_load,
+  input  logic [ESTIMATE_BITS-1:0]                       estimate_bus,
+  input  logic [ESTIMATE_BITS+1:0]                       triple_bus,
+  input  logic [SYMBOLS_PER_WORD-1:0][1:0]               term_levels,
+  output logic [SYMBOLS_PER_WORD-1:0][ESTIMATE_BITS+1:0] terms,
+  output logic [SYMBOLS_PER_WORD-1:0]                    term_negate,
+  input  logic                                           accumulator_clk,
+  input  logic                                           accumulator_clear,
+  input  logic [SYMBOLS_PER_WORD-1:0][1:0]               product_levels,
+  input  logic [SYMBOLS_PER_WORD-1:0][RESIDUAL_BITS-1:0] residuals,
+  input  logic [SYMBOLS_PER_WORD-1:0][RESIDUAL_BITS+1:0] triple_residuals,
+  output logic [ESTIMATE_BITS-1:0]                       estimate,
+  output logic [ACCUMULATOR_BITS-1:0]                    accumulator
 );
 
   localparam int TERM_BITS = ESTIMATE_BITS + 2;

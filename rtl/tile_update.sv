@@ -9,6 +9,7 @@ module tile_update
   input  logic                                   writing,
   input  logic [SHIFT_BITS-1:0]                  shift,
   input  logic [ESTIMATE_BITS-1:0]               write_data,
+  input  logic [ESTIMATE_BITS+1:0]               write_triple,
   input  logic [COUNT-1:0][ACCUMULATOR_BITS-1:0] accumulators,
   input  logic [COUNT-1:0][ESTIMATE_BITS-1:0]    estimates,
   output logic [ESTIMATE_BITS-1:0]               estimate_bus,
@@ -24,7 +25,7 @@ module tile_update
   logic signed [ACCUMULATOR_BITS-1:0] shifted;
   logic in_range;
   logic [SCALED_BITS-1:0] scaled;
-  logic [ESTIMATE_BITS-1:0] estimate;
+  logic [ESTIMATE_BITS-1:0] current_estimate;
 
   always_comb begin
     selected_accumulator = '0;
@@ -41,7 +42,7 @@ module tile_update
   assign in_range = (shifted[ACCUMULATOR_BITS-1:SCALED_BITS-1] == '0) || (shifted[ACCUMULATOR_BITS-1:SCALED_BITS-1] == '1);
 
   always_ff @(posedge clk) begin
-    estimate <= selected_estimate;
+    current_estimate <= selected_estimate;
     if (in_range) begin
       scaled <= shifted[SCALED_BITS-1:0];
     end else begin
@@ -53,7 +54,7 @@ module tile_update
   logic [TOTAL_BITS-1:0] total;
   logic [ESTIMATE_BITS-1:0] updated;
 
-  assign total = TOTAL_BITS'(signed'(estimate)) + TOTAL_BITS'(signed'(scaled));
+  assign total = TOTAL_BITS'(signed'(current_estimate)) + TOTAL_BITS'(signed'(scaled));
 
   always_ff @(posedge clk) begin
     if (total[TOTAL_BITS-1:ESTIMATE_BITS-1] == '0 || total[TOTAL_BITS-1:ESTIMATE_BITS-1] == '1) begin
@@ -64,12 +65,23 @@ module tile_update
   end
 
   // write bus, shared with the estimate port
-  logic [ESTIMATE_BITS-1:0] source;
-  logic [SCALED_BITS-1:0] source_extended;
+  logic [SCALED_BITS-1:0] updated_extended;
+  logic [SCALED_BITS-1:0] updated_triple;
 
-  assign source = writing ? updated : write_data;
-  assign source_extended = SCALED_BITS'(signed'(source));
-  assign estimate_bus = reset ? '0 : source;
-  assign triple_bus = reset ? '0 : source_extended + {source_extended[SCALED_BITS-2:0], 1'b0};
+  assign updated_extended = SCALED_BITS'(signed'(updated));
+  assign updated_triple = updated_extended + {updated_extended[SCALED_BITS-2:0], 1'b0};
+
+  always_comb begin
+    if (reset) begin
+      estimate_bus = '0;
+      triple_bus = '0;
+    end else if (writing) begin
+      estimate_bus = updated;
+      triple_bus = updated_triple;
+    end else begin
+      estimate_bus = write_data;
+      triple_bus = write_triple;
+    end
+  end
 
 endmodule

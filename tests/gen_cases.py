@@ -475,7 +475,7 @@ def top_reset_fabric():
         config = make_config(shift=4, cursor=lane + 2, last_pass=5, stats_first=2)
         normal_run(case, 0, lane, config, write=lane & 1 == 1)
     estimates = [None] * TAPS
-    for k in (11, 29, 4, 39):
+    for k in (11, TAPS - 11, 4, TAPS - 1):
         estimates[k] = rng.randint(-30000, 30000)
     case.record(0, 4, make_config(cursor=4), estimates=estimates, flags=NO_ARM)
     new_configs = [make_config(shift=s, cursor=c, update=u, last_pass=p, stats_first=f).word()
