@@ -1,0 +1,118 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+export THREADS
+export ASAP7_USE_VT ?= LVT SLVT
+# on the command line too, because the platform's config overwrites it
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TILE := build/lane_tile
+TILE_RTL := rtl/estimator_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/lane_tile.sv
+TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/lane_tile/config.mk WORK_HOME=$(TILE)/orfs \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+TILE_NETLIST := $(TILE)/orfs/results/asap7/lane_tile/base/1_2_yosys.v
+COMMON_TCL := flow/common/asap7.tcl
+
+.PHONY: tile-synth tile-place ci-flow check-floorplan clean-tile FORCE
+
+tile-synth: $(TILE)/synth.v
+	@grep -E "Chip area|cells$$" $(TILE)/orfs/reports/asap7/lane_tile/base/synth_stat.txt | head -3
+	@echo "buffers: $$(grep -cE '^\s*(BUF|HB)[A-Za-z0-9]*_ASAP7' $(TILE)/synth.v)"
+
+tile-place: $(TILE)/placed.odb $(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib $(TILE)/views/lane_tile_ff.lib
+
+# A stage is redone only when the checksum of its inputs changes: each .sum file is rewritten
+# on every run, but keeps its date unless its content differs.
+define checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stage run with its log and wall time
+define stage
+	@mkdir -p $(TILE)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(TILE)/logs/$(1).log > /dev/null || { tail -40 $(TILE)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TILE)/stage_times.log
+endef
+
+# synthesis
+$(TILE)/synth.sum: $(TILE_RTL) flow/lane_tile/config.mk constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+
+$(TILE)/synth.v: $(TILE)/synth.sum
+	@$(TILE_ORFS) clean_synth > /dev/null
+	$(call stage,synth,$(TILE_ORFS) $(TILE_NETLIST))
+	cp $(TILE_NETLIST) $@
+
+# floorplan with scan flops, taps and pins
+$(TILE)/floorplan.sum: $(TILE)/synth.v flow/lane_tile/floorplan.tcl flow/lane_tile/scan_swap.tcl flow/lane_tile/pin_order.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT))
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.sum
+	$(call stage,floorplan,$(OPENROAD) flow/lane_tile/floorplan.tcl)
+
+# power grid
+$(TILE)/pdn.sum: $(TILE)/floorplan.odb flow/lane_tile/pdn.tcl $(COMMON_TCL) FORCE
+	$(call checksum,$(filter-out FORCE,$^),)
+
+$(TILE)/pdn.odb: $(TILE)/pdn.sum
+	$(call stage,pdn,$(OPENROAD) flow/lane_tile/pdn.tcl)
+
+# slice columns
+$(TILE)/slice.sum: $(TILE)/pdn.odb flow/lane_tile/slice.tcl $(COMMON_TCL) FORCE
+	$(call checksum,$(filter-out FORCE,$^),)
+
+$(TILE)/sliced.odb $(TILE)/slice_sites.tsv &: $(TILE)/slice.sum
+	$(call stage,slice,$(OPENROAD) flow/lane_tile/slice.tcl)
+
+# global placement and scan stitching
+$(TILE)/global.sum: $(TILE)/sliced.odb flow/lane_tile/global_place.tcl flow/common/scan_stitch.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+
+$(TILE)/global.odb: $(TILE)/global.sum
+	$(call stage,global_place,$(OPENROAD) flow/lane_tile/global_place.tcl)
+
+# detailed placement and repair
+$(TILE)/placed.sum: $(TILE)/global.odb flow/lane_tile/place.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+
+$(TILE)/placed.odb: $(TILE)/placed.sum
+	$(call stage,place,$(OPENROAD) flow/lane_tile/place.tcl)
+
+# views for the top, one corner a session
+$(TILE)/views.sum: $(TILE)/placed.odb flow/lane_tile/views.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT))
+
+$(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib &: $(TILE)/views.sum
+	$(call stage,views_ss,VIEW_CORNER=SS $(OPENROAD) flow/lane_tile/views.tcl)
+
+$(TILE)/views/lane_tile_ff.lib: $(TILE)/views.sum
+	$(call stage,views_ff,VIEW_CORNER=FF $(OPENROAD) flow/lane_tile/views.tcl)
+
+# check run, shown and logged
+define check
+	@mkdir -p $(TILE)/logs
+	$(2) 2>&1 | tee $(TILE)/logs/$(1).log
+endef
+
+# CI runs the tile through global placement and holds it to its constraints, supplies and floorplan.
+# check_setup runs in the flow's mode only, since OpenSTA stops the clock at a gate whose SE is held at 1.
+ci-flow: $(TILE)/global.odb $(TILE)/floorplan.odb $(TILE)/slice_sites.tsv
+	$(call check,ci_func,CHECK_DB=$(TILE)/global.odb CHECK_SDC=constraints/lane_tile_func.sdc CHECK_SETUP=1 $(OPENROAD) flow/common/ci_checks.tcl)
+	$(call check,ci_shift,CHECK_DB=$(TILE)/global.odb CHECK_SDC=constraints/lane_tile_shift.sdc CHECK_SETUP=0 $(OPENROAD) flow/common/ci_checks.tcl)
+	$(call check,ci_floorplan,CHECK_DB=$(TILE)/global.odb FLOORPLAN_DB=$(TILE)/floorplan.odb SLICE_SITES=$(TILE)/slice_sites.tsv $(OPENROAD) scripts/check_floorplan.tcl)
+
+check-floorplan: $(TILE)/placed.odb $(TILE)/floorplan.odb $(TILE)/slice_sites.tsv
+	$(call check,check_floorplan,CHECK_DB=$(TILE)/placed.odb FLOORPLAN_DB=$(TILE)/floorplan.odb SLICE_SITES=$(TILE)/slice_sites.tsv $(OPENROAD) scripts/check_floorplan.tcl)
+
+clean-tile:
+	rm -rf $(TILE)
+
+-include flow/estimator/estimator.mk

@@ -1,0 +1,275 @@
+Lane tile flow
+==============
+
+The lane tile is synthesized by OpenROAD-flow-scripts (ORFS) and then built
+by the project's own OpenROAD stages. Each stage reads the database of the
+one before and saves its own under ``build/lane_tile/``. A stage is run
+again only when the checksum of one of its inputs (scripts, constraints,
+the previous database and the make variables that it reads) has changed.
+The thread count of every tool is the make variable ``THREADS`` (4 unless
+given).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Stage
+     - Scripts
+     - Output
+     - Work
+   * - synthesis
+     - ``flow/lane_tile/config.mk``
+     - ``synth.v``
+     - Yosys at the slow corner with LVT and SLVT cells, flops mapped to
+       LVT ``DFFHQN``, the explicit ``ICGx1`` instances kept
+   * - floorplan
+     - ``floorplan.tcl``, ``scan_swap.tcl``, ``pin_order.tcl``
+     - ``floorplan.odb``
+     - ``DFFHQN`` replaced by ``SDFH`` of the same drive, outline, rows,
+       tracks, tie cells, tap cells, pins, signal layers M2 to M6
+   * - power grid
+     - ``pdn.tcl``
+     - ``pdn.odb``
+     - rails, straps and supply pins
+   * - slice
+     - ``slice.tcl``
+     - ``sliced.odb``, ``slice_sites.tsv``
+     - estimate and accumulator flops placed and fixed in columns
+   * - global placement
+     - ``global_place.tcl``, ``flow/common/scan_stitch.tcl``
+     - ``global.odb``
+     - timing- and routability-driven placement, scan chains stitched by
+       location
+   * - placement
+     - ``place.tcl``
+     - ``placed.odb``, ``reports/``
+     - port buffers, electrical repair, legalization, setup repair,
+       reports at SS
+   * - views
+     - ``views.tcl``
+     - ``views/lane_tile.lef``, ``lane_tile_ss.lib``, ``lane_tile_ff.lib``
+     - abstract and timing models for the top, one corner a session
+
+Synthesis runs at ``CORNER = WC`` with ``ASAP7_USE_VT = LVT SLVT``. The
+flops come from the LVT library. ``DFFHQx4`` has no scan equivalent, and
+Yosys maps every flop to it unless it is excluded. It is excluded on make's
+command line, because the platform's configuration overwrites
+``DONT_USE_CELLS``. The stock full-adder map is off (``ADDER_MAP_FILE``
+empty and ``SYNTH_ARGS = -noabc``), so the flow's own ABC pass maps the
+adders.
+
+The timing views are written from a copy of the functional SDC without
+``set_driving_cell``, because ``write_timing_model`` folds the port's driver
+into every arc. Each corner is written in its own session, since with two
+corners loaded both views get the slow clock-to-output.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Result
+   * - ``tile-synth``
+     - ``build/lane_tile/synth.v`` and its cell count and area
+   * - ``tile-place``
+     - ``placed.odb`` and the views
+   * - ``ci-flow``
+     - the tile through global placement, then the constraint, supply and
+       floorplan checks below
+   * - ``check-floorplan``
+     - the floorplan check on ``placed.odb``
+
+Outline
+-------
+
+The outline is sized from the netlist after the scan swap, at 58%
+utilization and 2.5:1. With ``A`` the cell area after the swap, the core
+area is ``A / 0.58`` and the core width ``sqrt(2.5 A / 0.58)``. The width is
+then rounded to ``TAPS`` columns of a whole number of placement sites
+(0.054 um), and the height to an even number of rows (0.27 um), a whole
+number of rail pitches. The core sits inside the die with margins of
+1.35 um at the sides and 0.54 um at the top and bottom, in the same 2.5:1
+ratio, so the die keeps the shape of the core.
+
+.. list-table:: Outline at 32 taps
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area after the scan swap
+     - 5,201 um2 (3,411 flops, 0.073 um2 more each)
+   * - core
+     - 150.34 by 59.40 um (87 sites a column, 220 rows)
+   * - die
+     - 153.04 by 60.48 um, 2.53:1
+   * - utilization at the floorplan
+     - 58.25% (tap cells excluded)
+
+Slice columns and taps
+----------------------
+
+Each tap's 16 estimate bits stand above its 24 accumulator bits in one
+column of 40 rows, accumulator bit 0 at the bottom. The 40 rows are centred
+in the core. Column ``k`` starts at ``k`` times the column pitch, which is
+the core width over ``TAPS`` (4.698 um at 32 taps), plus one offset for all
+columns. The offset centres the widest sliced flop in the longest run of
+sites that no tap cell covers within those rows. Sliced flops are ``SDFHx1``
+or ``SDFHx2``. ``SDF*`` cells are on the don't-use list, so repair never
+resizes them. The scripted sites are written to ``slice_sites.tsv``, which
+the floorplan check reads.
+
+Tap cells (``TAPCELL_ASAP7_75t_L``, also the end caps) are placed by
+``tapcell`` at a distance of a whole number of column pitches, at most 26 um
+(5 pitches, 23.49 um at 32 taps). Every tap then lies at the same place
+within a column, so one offset clears them all. ``tapcell`` staggers
+alternate rows by that distance, so a cell is never further than that
+distance from a tap in its own row, or half of it from one in a
+neighbouring row, inside the kit's 30 um.
+
+Pins
+----
+
+Every signal port is on the south edge on M5, 0.024 by 0.192 um, at one
+pitch (a whole number of M5 tracks, 1.104 um at 32 taps) about the middle
+of the edge. The groups below run from west to east, each bus from bit 0,
+and are listed in ``flow/lane_tile/pin_order.tcl``. The feed port, the clock
+and the variance port take the middle. Each side holds 30 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Ports
+   * - west
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_core_n``,
+       ``est_write``, ``est_select``, ``est_wdata``
+   * - middle
+     - ``feed_valid``, ``feed_first``, ``feed_last``, ``feed_symbols``,
+       ``clk_core``, ``var_valid``, ``var_sign``, ``var_square``
+   * - east
+     - ``pass_done``, ``est_rdata``, ``cfg_update``, ``cfg_cursor``,
+       ``cfg_shift``, ``scan_out``
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+   * - M1, M2
+     - rails on every row boundary, 0.018 um
+   * - M5
+     - vertical straps, 0.12 um, VDD and VSS 0.192 um apart, pairs every
+       5.4 um
+   * - M6
+     - horizontal straps, 0.288 um, pairs every 5.4 um, block pins for the
+       top
+
+The tile's share of the static drop is 0.5% of the supply, because the
+top's grid takes 2.5% of the 3% between the feed points and each cell.
+
+Port budgets
+------------
+
+Every tile port is registered inside the tile, and the registers of the
+top's lane logic sit below the south edge. The period is shared as 500 ps
+outside the tile and 361 ps inside (888 ps less 27 ps of uncertainty less
+500 ps). The top's share is the larger one. It holds the launching
+register's clock-to-output (about 70 ps for ``SDFHx1`` at SS), the top's
+port buffer and its wire from the lane logic, which also has to reach the
+memories' pins. Inside, an input needs its port buffer, the wire to the
+port register and that register's setup time (about 40 ps), and an output
+the clock-to-output of its register and the port buffer.
+
+.. list-table:: Functional mode, ``clk_core`` at 888 ps
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+   * - feed
+     - ``feed_*``
+     - 500 ps max, 0 min
+     -
+   * - estimate access and configuration
+     - ``est_select``, ``est_write``, ``est_wdata``, ``cfg_*``;
+       ``est_rdata``, ``pass_done``
+     - 500 ps max, 0 min
+     - 500 ps max, 0 min
+   * - variance
+     - ``var_*``
+     -
+     - 500 ps max, 0 min
+   * - reset
+     - ``rst_core_n``
+     - 500 ps max, 0 min
+     -
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``; ``scan_out``
+     - 500 ps max, 0 min
+     - 500 ps max, 0 min
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF, and
+its delay counts from the mean clock arrival at the registers. ``scan_en``
+reaches every scan flop and clock gate, and the test protocol holds it for
+two cycles after each change, so its setup is checked over two periods. In
+``shift`` mode every port has 4.0 ns against the 10 ns test clock, with
+``scan_en`` and ``test_mode`` held at 1.
+
+Scan
+----
+
+Every flop is replaced by the ``SDFH`` of the same drive at the floorplan,
+with the instance name kept. After global placement the flops are ordered
+along a snake over 40 vertical stripes of the core, west to east, and the
+order is cut into four chains of equal length (within one flop), chain
+``j`` from ``scan_in[j]`` to ``scan_out[j]``. ``SDFH`` has only an inverted
+output, so each chain inverts at every stage. The tile has one clock, so
+every chain is in the ``clk_core`` domain.
+
+Checks
+------
+
+``ci-flow`` fails on any of the following, each printed:
+
+* an STA warning while either mode's SDC is read (a name that matches
+  nothing),
+* any finding of ``check_setup`` in functional mode after global placement
+  (unconstrained endpoints, unclocked registers, missing port delays),
+* a macro that is unplaced, outside the core or overlapping another,
+* a supply pin that is not on a supply net of its kind, or a supply net
+  that fails ``check_power_grid``,
+* any finding of the floorplan check.
+
+``check_setup`` is not run in ``shift`` mode, because OpenSTA passes no
+clock edge through an ``ICGx1`` whose SE is held at 1.
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds a database to
+these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - utilization at the floorplan
+     - 58% within 1 point, tap cells excluded
+   * - outline
+     - 2.5:1 within 2%
+   * - signal layers
+     - M2 to M6 in the database, every pin on M2 to M6, supply pins on M6
+   * - pins
+     - every signal port on the south edge, in the written order
+   * - slice
+     - every flop of ``slice_sites.tsv`` on its site column and within one
+       row of its site, at ``SDFHx1`` or ``SDFHx2``
+   * - scan
+     - no plain flop left, four chains from ``scan_in[j]`` to
+       ``scan_out[j]`` through every scan flop, lengths within one, one
+       clock root in each chain

@@ -1,0 +1,36 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavors [expr {[info exists ::env(ASAP7_USE_VT)] ? $::env(ASAP7_USE_VT) : "LVT SLVT"}]
+
+proc read_asap7_lefs {} {
+  global platform_dir vt_flavors
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  }
+}
+
+# corner is SS or FF
+proc read_asap7_liberty {corner} {
+  global platform_dir vt_flavors
+  source $platform_dir/liberty_suppressions.tcl
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+      if {[llength $files] != 1} {
+        error "expected one $group $vt $corner library, found [llength $files]"
+      }
+      read_liberty [lindex $files 0]
+    }
+  }
+}
+
+proc set_asap7_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+proc tool_threads {} {
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set_thread_count $threads
+  return $threads
+}
