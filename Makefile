@@ -17,7 +17,7 @@ TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_NETLIST := $(TILE)/orfs/results/asap7/lane_tile/base/1_2_yosys.v
 COMMON_TCL := flow/common/asap7.tcl
 
-.PHONY: tile-synth tile-place ci-flow check-floorplan clean-tile FORCE
+.PHONY: tile-synth tile-place ci-flow check-floorplan clean-tile ci FORCE
 
 tile-synth: $(TILE)/synth.v
 	@grep -E "Chip area|cells$$" $(TILE)/orfs/reports/asap7/lane_tile/base/synth_stat.txt | head -3
@@ -111,6 +111,10 @@ ci-flow: $(TILE)/global.odb $(TILE)/floorplan.odb $(TILE)/slice_sites.tsv
 
 check-floorplan: $(TILE)/placed.odb $(TILE)/floorplan.odb $(TILE)/slice_sites.tsv
 	$(call check,check_floorplan,CHECK_DB=$(TILE)/placed.odb FLOORPLAN_DB=$(TILE)/floorplan.odb SLICE_SITES=$(TILE)/slice_sites.tsv $(OPENROAD) scripts/check_floorplan.tcl)
+
+# the test command of the README: what CI runs at every landing
+ci:
+	bash scripts/ci.sh
 
 clean-tile:
 	rm -rf $(TILE)

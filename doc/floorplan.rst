@@ -1,0 +1,273 @@
+Floorplan
+=========
+
+Estimator top
+-------------
+
+The top is a long strip with the eight lane tiles in a row along its north
+edge, lane 0 at the west end, and a spine of standard cells and memories
+below them. The lane DSPs lie side by side beyond the south edge, so each
+lane's capture bus, capture memory, replay logic, table memory and tile sit
+in one vertical slice, and only configuration, readout and analysis cross
+the spine. The analysis unit, which serves every lane, the register file
+and the AHB-Lite slave sit in the middle of the spine, where the fabric and
+core clocks enter.
+
+Outline
+~~~~~~~
+
+The outline follows from the tile's abstract. ``flow/estimator/floorplan.tcl``
+reads the tile's width ``w`` and height ``h`` from its LEF and sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Size
+     - Rule
+     - With a 130 by 52 um tile
+   * - tile pitch ``p``
+     - ``w`` plus the 5 um channel, rounded up to 0.432 um
+     - 135.216 um
+   * - die width
+     - ``7 p + w`` plus a 7.5 um strip at each end, rounded up to a site
+     - 1091.556 um
+   * - die height
+     - ``h`` plus the 53 um spine, rounded up to a row
+     - 105.03 um
+   * - core
+     - the die less 1.08 um (four rows, twenty sites) on each side
+     -
+
+Every macro is placed on a grid of 0.432 um in x and 2.16 um in y. The
+first is the common multiple of the site width (0.054 um) and the M5 track
+pitch (0.048 um), the second that of the row height (0.27 um) and the M4
+track pitch, so the tiles and memories all land on the same rows and
+tracks, and every tile's pins lie on the top's tracks. The channels between
+tiles come to between 5.0 and 5.43 um, inside the 10 um allowed. The end
+strips hold only the wiring of the scan ports.
+
+The spine is 53 um tall. The 42 um capture memory stands in it 4.32 um
+above the die's bottom with its 2 um halos, and leaves about 5 um below the
+tiles for the wiring to the tile ports, which sit near the middle of each
+tile's south edge.
+
+Macros
+~~~~~~
+
+The script finds each macro by its master and takes the lane from the
+index in its instance name, so a netlist that lacks a macro in some lane
+stops the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Macro
+     - Orientation
+     - Place
+   * - ``lane_tile``
+     - R0
+     - lane ``n`` at ``x = x0 + n p``, its top edge 1.08 um below the die's
+       top, ``x0`` chosen so the two end strips are equal
+   * - ``fakeram7_256x32``
+     - MY in lanes 0 to 3, R0 in lanes 4 to 7
+     - at the outer edge of its slice, flush with its tile's west (lanes 0
+       to 3) or east (lanes 4 to 7) edge, 4.32 um above the die's bottom
+   * - ``fakeregfile_128x64``
+     - as the capture memory
+     - 20 um further towards the die centre, at the same height
+
+Both memories have all their pins on one vertical M4 edge. The orientation
+turns those edges towards the die centre, so each memory faces its own
+lane logic and no memory stands in the middle of the spine, where the
+common units are. The capture memory is the outer one because only its own lane
+uses it, while the analysis unit also reads the table memory. The 20 um gap
+between the two memories holds the capture port registers, the capture
+memory's write path and its hold buffers (about five buffers on each of its
+43 inputs), and leaves rows of 16 um between the halos, long enough to take
+their own tap cells.
+
+Every macro has a 2 um halo, in which no rows are left. Rows shorter than
+14 um are removed as well, which clears the channels between tiles, the end
+strips beside the tiles and the slivers beside the memories, so no cell can
+be placed out of reach of a tap cell. Tap cells stand every 25 um.
+
+Lane slices
+~~~~~~~~~~~
+
+Each lane's cells are kept in their slice by a placement region. Every cell
+whose instance path starts with ``gen_lane[n]`` belongs to lane ``n``. The
+region runs from the outer edge of the slice (half a channel beyond the
+tile, or the core edge for lanes 0 and 7) past both memories to 20 um beyond
+the tile's centre line, where its feed and variance ports are, and from the
+core's bottom to 2 um below the tile.
+
+A region is used rather than a soft blockage because it binds only the
+lane's own cells. The global placer still keeps every other cell out of a
+region, so the regions stop short of the slice's inner edge. The inner part
+of each slice, and the space between the regions of lanes 3 and 4 (a tile
+pitch less 40 um, about 95 um across the die centre), stay free for the
+common units and for the buffers that repair adds. A buffer that
+repair places inside a region joins that lane, so legalization keeps it
+where it was put.
+
+Pins
+~~~~
+
+The order of every edge is given in the pin order manual. The groups are
+placed as follows, with one pin on every tenth M5 track (0.48 um) on the
+south edge and every twentieth M4 track (0.96 um) on the side edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Group
+     - Layer
+     - Place
+   * - ``capN_word[0]`` to ``[31]``, ``capN_ready``
+     - M5
+     - centred on the gap between lane ``N``'s two memories, bit 0 at the
+       west, so the port registers sit between the pins and the capture
+       memory's write pins
+   * - ``rst_fabric_n``, ``clk_fabric``, AHB-Lite inputs, then outputs
+     - M5
+     - ending three pitches west of the die centre, between the buses of
+       lanes 3 and 4, beside the AHB-Lite slave
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - M5
+     - ``clk_core`` at the die centre, the others east of it
+   * - ``scan_in[32]`` to ``[36]``, then lanes 0 to 3 (``scan_in[4N+j]``,
+       ``scan_out[4N+j]``)
+     - M4
+     - west edge, from 6.32 um up
+   * - ``scan_out[32]`` to ``[36]``, then lanes 4 to 7
+     - M4
+     - east edge, from 6.32 um up
+
+The scan data ports are split by lane so that each tile's chains are wired
+from the nearer end of the die. They run at the 10 ns shift clock and are
+timed in functional mode for hold only, so their length costs nothing.
+Scan enable and test mode reach every flop and tile, so they enter at the
+die centre with the core clock and reset, where their buffer trees are
+shortest. On the west edge, the repaired scan enable ran as one chain of
+buffers along the die and arrived 3.4 ns after the port.
+
+Scan chains
+~~~~~~~~~~~
+
+The top's own flops are swapped to ``SDFH`` in the floorplan stage and
+stitched after global placement by ``flow/common/scan_stitch.tcl``. The
+flops of each domain are found by tracing the clock port through the clock
+gates. The core domain's flops are ordered in a snake over 20 um stripes,
+west to east, and cut into four equal chains on ``scan_in[32]`` to
+``[35]``. The fabric domain's flops form one chain on ``scan_in[36]``. The
+reset synchronizers' flops have no scan equivalent and stay out. Where a
+chain would end on a synchronizer's first stage, that flop trades places
+with the one before it. ``SDFH`` stores the inverse of ``SI`` in shift, so
+the data inverts at every stage of a chain.
+
+Power grid
+~~~~~~~~~~
+
+The grid is written by ``flow/estimator/pdn.tcl``. M8 and M9 carry power
+only, and M9 holds the top's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps over the rows and over the memories, whose M4 pins they take
+   * - M6
+     - 0.288
+     - 5.4
+     - straps over the spine
+   * - M7
+     - 0.544
+     - 10.8
+     - straps over the whole die, taking the tiles' M6 pins
+   * - M8
+     - 1.6
+     - 8.0
+     - mesh over the whole die
+   * - M9
+     - 1.6
+     - 8.0
+     - mesh over the whole die, supply pins
+
+The M6 to M7 vias have a cut pitch of 0.078 um and the M8 to M9 vias one of
+0.114 um, because the generator's default arrays break the V6 spacing rule
+and the GDS check. The static drop allowed at the top is 2.5% of the supply,
+from the bumps to the tiles' M6 pins, and the tile holds the other 0.5%.
+
+The bumps of the switch are modelled as a 50 um array over the block, VDD
+and VSS alternating along each row and from row to row, each with a 16 um
+pad. A bump feeds its net at points 2 um apart along every M9 strap of that
+net under its pad, rather than at one point, because the M9 straps spread
+the current under a real pad. The power grid stage writes these points to
+``build/estimator/power_sources.toml`` for the IR analysis, which also
+takes 1.5 mW for each capture memory and 2.5 mW for each table memory.
+
+Clocks
+~~~~~~
+
+``clk_core`` enters at the middle of the south edge and is carried along
+the spine by a balanced trunk to one tap in each slice, below the tile's
+clock pin. Each tap drives its tile, its two memories and its lane logic.
+The tile's own tree delays its registers by its insertion delay, so the
+tile's clock pin is driven early by that amount, taken from the routed
+tile's views at each corner, and every register and memory in a lane then
+shares one arrival. The memories' clock pins are taken off the tree builder's
+macro tree and hung on the register tree of their lane, which keeps them
+with the registers that drive and capture them.
+
+``clk_fabric`` enters beside the AHB-Lite pins and clocks only the slave
+and its synchronizers, in the middle of the spine. The two clocks are
+asynchronous, and the signals that cross between them are bounded in the
+functional constraints.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Make target
+     - Output under ``build/estimator/``
+     - Work
+   * - ``top-synth``, ``top-early``
+     - ``synth.v``
+     - ORFS synthesis at ``CORNER = WC`` with the tile as a black box, in
+       about a minute and a half
+   * - ``top-floorplan``
+     - ``floorplan.odb``
+     - scan swap, outline, macros, pins, rows, tap cells and lane regions
+   * - ``top-pdn``
+     - ``pdn.odb``, ``power_sources.toml``
+     - power grid and bump feed points
+   * - ``top-place``
+     - ``placed.odb``, ``reports/``
+     - global placement, scan stitching, port buffers, electrical and
+       setup repair, legalization and the timing reports at SS
+   * - ``top-pin-order``
+     - ``doc/pin_order.rst``
+     - the pin order manual from the two flows' pin lists
+
+The tile enters synthesis as its port list, written from its RTL by the
+synthesis target. Read whole, the tile would be given its local parameters
+on every black-box instance by yosys-slang, and the hierarchy check refuses
+them. Module names are kept (``SYNTH_HIERARCHICAL``), so every cell of a
+lane can be found by its instance path.

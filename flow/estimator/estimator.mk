@@ -1,0 +1,77 @@
+TOP := build/estimator
+TOP_TILE_RTL := rtl/estimator_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/lane_tile.sv
+TOP_RTL := $(filter-out rtl/lane_tile.sv $(wildcard rtl/tile_*.sv),$(sort $(wildcard rtl/*.sv)))
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/estimator/config.mk WORK_HOME=$(TOP)/orfs \
+  NUM_CORES=1 DONT_USE_CELLS='$(DONT_USE_CELLS)'
+TOP_NETLIST := $(TOP)/orfs/results/asap7/estimator/base/1_2_yosys.v
+TOP_TILE_LEF := build/lane_tile/views/lane_tile.lef
+TOP_TILE_LIB := build/lane_tile/views/lane_tile_ss.lib
+TOP_COMMON := flow/common/asap7.tcl
+TOP_ENV := TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+
+.PHONY: top-early top-synth top-floorplan top-pdn top-place top-pin-order FORCE
+
+top-early top-synth: $(TOP)/synth.v
+	@grep -E "Chip area|cells$$" $(TOP)/orfs/reports/asap7/estimator/base/synth_stat.txt | tail -3
+
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb $(TOP)/power_sources.toml
+top-place: $(TOP)/placed.odb
+
+top-pin-order: $(TOP)/synth.v
+	tclsh flow/estimator/pin_order_doc.tcl > doc/pin_order.rst
+
+# Each stage runs again only when the checksum of its inputs changes. The .sum file is
+# written on every run but keeps its date while its content stays the same.
+define top_checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top_stage
+	@mkdir -p $(TOP)/logs
+	@echo "== estimator $(1)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(TOP)/logs/$(1).log > /dev/null || { tail -40 $(TOP)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/stage_times.log
+endef
+
+# The tile enters synthesis as its port list, which keeps its date while the ports stay the same.
+$(TOP)/lane_tile_ports.v: $(TOP_TILE_RTL)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -lib -setattr liberty_cell $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; \
+	  read_slang --top lane_tile --ignore-assertions $(TOP_TILE_RTL); delete =A:liberty_cell; \
+	  setattr -mod -unset src; setattr -unset src; blackbox lane_tile; write_verilog -blackboxes $@.new"
+	@if cmp -s $@.new $@; then rm $@.new; touch -c $@; else mv $@.new $@; fi
+
+# synthesis, with the tile as a black box
+$(TOP)/synth.sum: $(TOP)/lane_tile_ports.v FORCE
+	$(call top_checksum,$(TOP_RTL) $(TOP)/lane_tile_ports.v flow/estimator/config.mk constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	@$(TOP_ORFS) clean_synth > /dev/null
+	$(call top_stage,synth,TMPDIR=/tmp $(TOP_ORFS) $(TOP_NETLIST))
+	cp $(TOP_NETLIST) $@
+
+# floorplan: scan flops, outline, macros, pins, rows and lane regions
+$(TOP)/floorplan.sum: $(TOP)/synth.v FORCE
+	$(call top_checksum,$(TOP)/synth.v $(TOP_TILE_LEF) flow/estimator/floorplan.tcl flow/estimator/pins.tcl flow/estimator/scan_swap.tcl $(TOP_COMMON),$(ASAP7_USE_VT))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	$(call top_stage,floorplan,$(TOP_ENV) $(OPENROAD) flow/estimator/floorplan.tcl)
+
+# power grid and the bump feed points for sign-off
+$(TOP)/pdn.sum: $(TOP)/floorplan.odb FORCE
+	$(call top_checksum,$(TOP)/floorplan.odb flow/estimator/pdn.tcl $(TOP_COMMON),)
+
+$(TOP)/pdn.odb $(TOP)/power_sources.toml &: $(TOP)/pdn.sum
+	$(call top_stage,pdn,$(TOP_ENV) $(OPENROAD) flow/estimator/pdn.tcl)
+
+# placement with the macros fixed, chains stitched after global placement
+$(TOP)/placed.sum: $(TOP)/pdn.odb FORCE
+	$(call top_checksum,$(TOP)/pdn.odb $(TOP_TILE_LIB) flow/estimator/place.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+
+$(TOP)/placed.odb: $(TOP)/placed.sum
+	$(call top_stage,place,$(TOP_ENV) $(OPENROAD) flow/estimator/place.tcl)

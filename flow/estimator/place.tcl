@@ -1,0 +1,136 @@
+source flow/common/asap7.tcl
+source flow/common/scan_stitch.tcl
+tool_threads
+read_db build/estimator/pdn.odb
+read_asap7_liberty SS
+read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $::env(TILE_LIB)
+read_sdc constraints/estimator_func.sdc
+set_asap7_rc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# The spine is about 6% full. At a target density of 0.6 the placer diverged on the cells
+# outside the lane regions, and 0.3 converges with room left around the memories' pins.
+global_placement -timing_driven -density 0.3
+
+# flops of each domain, traced from the clock port through the clock gates
+proc clock_sinks {port} {
+  set nets [list [[$::block findBTerm $port] getNet]]
+  set sinks {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match SDFH* $master]} {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+set core_flops [clock_sinks clk_core]
+set fabric_flops [clock_sinks clk_fabric]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$scan_flops != [llength $core_flops] + [llength $fabric_flops]} {
+  error "$scan_flops scan flops, of which [llength $core_flops] on clk_core and [llength $fabric_flops] on clk_fabric"
+}
+set core_chains [stitch_scan_chains $core_flops scan_en \
+  {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} \
+  {scan_out[32] scan_out[33] scan_out[34] scan_out[35]} [expr {20 * [$block getDbUnitsPerMicron]}]]
+set fabric_chains [stitch_scan_chains $fabric_flops scan_en {scan_in[36]} {scan_out[36]} \
+  [expr {20 * [$block getDbUnitsPerMicron]}]]
+
+# A chain must not end on a synchronizer's first stage, whose output may still be settling.
+# Where one does, it trades places with the flop before it.
+foreach bit {32 33 34 35 36} {
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set last_net [$port getNet]
+  set last [[$last_net getFirstOutput] getInst]
+  if {![string match *first_stage* [$last getName]]} continue
+  set previous_net [[$last findITerm SI] getNet]
+  set previous [[$previous_net getFirstOutput] getInst]
+  set before_net [[$previous findITerm SI] getNet]
+  [$previous findITerm SI] disconnect
+  [$last findITerm SI] disconnect
+  $port disconnect
+  [$last findITerm SI] connect $before_net
+  [$previous findITerm SI] connect $last_net
+  $port connect $previous_net
+  puts "scan_out\[$bit\]: [$last getName] moved off the end of its chain"
+}
+
+# Buffers that repair adds join no group. One that lands in a lane's region joins that
+# lane, so the legalizer keeps it there instead of pushing it out of the region.
+proc adopt_new_cells {} {
+  set adopted 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    foreach group [$::block getGroups] {
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "adopted by the lanes: $adopted cells"
+}
+
+# port buffers, electrical repair and setup repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -max_wire_length 120
+adopt_new_cells
+
+# Cells that the global placer leaves in the channels between tiles have no rows there,
+# and the nearest rows lie up to a tile's height below.
+detailed_placement -max_displacement {200 100}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_design -max_wire_length 120
+adopt_new_cells
+detailed_placement -max_displacement {200 100}
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# reports at SS
+set reports build/estimator/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format end > $reports/placed_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout input_pin net} -digits 1 > $reports/placed_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+report_worst_slack -max
+report_tns
+report_wns
+report_design_area
+
+# flavor share and the lanes' slices
+set counts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
+  dict incr counts $flavor
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+dict for {flavor count} $counts {
+  puts [format "flavor %s: %d of %d cells (%.1f%%)" $flavor $count $cells [expr {100.0 * $count / $cells}]]
+}
+puts "scan chains: core $core_chains, fabric $fabric_chains"
+
+write_db build/estimator/placed.odb

@@ -1,0 +1,62 @@
+#!/bin/bash
+# steps run side by side; each logs to build/ci/NAME.log
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-4}
+mkdir -p build/ci
+rm -f build/ci/*.status
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" )
+}
+
+# generated vectors must match their generator
+vectors() {
+  python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+# sign-off's function checks on the RTL
+tile_function() {
+  signoff run signoff/lane_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_lane_tile
+}
+top_function() {
+  signoff run signoff/estimator.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_estimator
+}
+
+# the tile through global placement, then its early sign-off on that database
+tile_flow() {
+  make ci-flow THREADS="$threads" &&
+    signoff run signoff/lane_tile.toml --early build/lane_tile/global.odb --out build/ci/signoff_lane_tile_early
+}
+
+# the top's synthesized netlist and its early sign-off
+top_early() {
+  make top-early THREADS="$threads" &&
+    signoff run signoff/estimator.toml --early build/estimator/synth.v --out build/ci/signoff_estimator_early
+}
+
+names=(vectors tile_function top_function tile_flow top_early)
+for name in "${names[@]}"; do
+  step "$name" "$name" &
+done
+wait
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (status $status)"
+    tail -30 "build/ci/$name.log"
+  fi
+  grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" "build/ci/$name.log" | sed 's/^/    /'
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
