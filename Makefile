@@ -17,13 +17,13 @@ TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_NETLIST := $(TILE)/orfs/results/asap7/lane_tile/base/1_2_yosys.v
 COMMON_TCL := flow/common/asap7.tcl
 
-.PHONY: tile-synth tile-place ci-flow check-floorplan clean-tile ci FORCE
+.PHONY: tile-synth tile-place ci-flow ci-top-floorplan check-floorplan clean-tile ci FORCE
 
 tile-synth: $(TILE)/synth.v
 	@grep -E "Chip area|cells$$" $(TILE)/orfs/reports/asap7/lane_tile/base/synth_stat.txt | head -3
 	@echo "buffers: $$(grep -cE '^\s*(BUF|HB)[A-Za-z0-9]*_ASAP7' $(TILE)/synth.v)"
 
-tile-place: $(TILE)/placed.odb $(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib $(TILE)/views/lane_tile_ff.lib
+tile-place: $(TILE)/placed.odb $(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib $(TILE)/views/lane_tile_ff.lib $(TILE)/views/lane_tile_tt.lib
 
 # A stage is redone only when the checksum of its inputs changes: each .sum file is rewritten
 # on every run, but keeps its date unless its content differs.
@@ -96,6 +96,9 @@ $(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib &: $(TILE)/views.sum
 $(TILE)/views/lane_tile_ff.lib: $(TILE)/views.sum
 	$(call stage,views_ff,VIEW_CORNER=FF $(OPENROAD) flow/lane_tile/views.tcl)
 
+$(TILE)/views/lane_tile_tt.lib: $(TILE)/views.sum
+	$(call stage,views_tt,VIEW_CORNER=TT $(OPENROAD) flow/lane_tile/views.tcl)
+
 # check run, shown and logged
 define check
 	@mkdir -p $(TILE)/logs
@@ -120,3 +123,10 @@ clean-tile:
 	rm -rf $(TILE)
 
 -include flow/estimator/estimator.mk
+
+# CI holds the top's floorplan to its targets. The tile is placed and its views written first,
+# in its own make run, because the floorplan's checksum reads the tile's abstract.
+ci-top-floorplan: tile-place
+	@$(MAKE) --no-print-directory $(TOP)/floorplan.odb
+	@mkdir -p $(TOP)/logs
+	CHECK_DB=$(TOP)/floorplan.odb TILE_LEF=$(TOP_TILE_LEF) $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/ci_top_floorplan.log

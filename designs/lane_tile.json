@@ -40,7 +40,8 @@
       "+test=cursors",
       "+test=estport",
       "+test=reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=saturate"
     ],
     "seconds": 20
   },

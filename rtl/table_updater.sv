@@ -34,9 +34,11 @@ module table_updater
     end
   end
 
+  // Bit 1 of a square is always 0. The tile drives it from a constant with
+  // no timing arc, so it is not registered here.
   always_ff @(posedge clk) begin
     sample_sign <= var_sign;
-    sample_square <= var_square;
+    sample_square <= {var_square[SQUARE_BITS-1:2], 1'b0, var_square[0]};
   end
 
   // read the bin

@@ -32,10 +32,20 @@ tile_flow() {
     signoff run signoff/lane_tile.toml --early build/lane_tile/global.odb --out build/ci/signoff_lane_tile_early
 }
 
-# the top's synthesized netlist and its early sign-off
+# the top's synthesized netlist and its early sign-off, then its floorplan held to its targets
 top_early() {
-  make top-early THREADS="$threads" &&
-    signoff run signoff/estimator.toml --early build/estimator/synth.v --out build/ci/signoff_estimator_early
+  make top-early THREADS="$threads" || return 1
+  signoff run signoff/estimator.toml --early build/estimator/synth.v --out build/ci/signoff_estimator_early
+  local early=$?
+
+  # The floorplan needs the tile placed, so it waits for tile_flow to finish with the tile's
+  # make, to avoid two make runs building the same tile stages at once.
+  while [ ! -e build/ci/tile_flow.status ]; do
+    sleep 10
+  done
+  make ci-top-floorplan THREADS="$threads"
+  local floorplan=$?
+  [ "$early" = 0 ] && [ "$floorplan" = 0 ]
 }
 
 names=(vectors tile_function top_function tile_flow top_early)

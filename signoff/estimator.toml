@@ -26,7 +26,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "lane_tile"
 lef = "build/lane_tile/views/lane_tile.lef"
 gds = "build/lane_tile/final.gds"
-lib = { slow = "build/lane_tile/views/lane_tile_ss.lib", fast = "build/lane_tile/views/lane_tile_ff.lib" }
+lib = { slow = "build/lane_tile/views/lane_tile_ss.lib", typical = "build/lane_tile/views/lane_tile_tt.lib", fast = "build/lane_tile/views/lane_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

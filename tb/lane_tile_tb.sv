@@ -9,14 +9,14 @@ module lane_tile_tb;
   localparam int T_RESET_AT = 2;
   localparam int T_RESET_CYCLES = 3;
   localparam int T_EXTRA = 4;
+  localparam int T_LENGTH = 8;
+  localparam int T_DATA = 9;
   localparam int T_START_ESTIMATES = 64;
   localparam int T_END_ESTIMATES = 128;
   localparam int T_FEED = 256;
   localparam int T_VARIANCE = 512;
   localparam int VECTOR_WORDS = 65536;
-  localparam int WINDOW_OPEN = BURST_WORDS;
-  localparam int WINDOW_CLOSE = BURST_WORDS - 1 + (TAPS - 1) / 3 + 1;
-  localparam int DONE_LAST = WINDOW_CLOSE + 1;
+  localparam int STEP_CYCLES = (TAPS - 1) / 3 + 1;
   localparam int RING = 512;
 
   logic clk_core = 1'b0;
@@ -123,6 +123,9 @@ module lane_tile_tb;
   bit pass_pending = 0;
   bit pass_seen = 0;
   int pass_start = 0;
+  int window_open = BURST_WORDS;
+  int window_close = BURST_WORDS + STEP_CYCLES - 1;
+  int done_last = BURST_WORDS + STEP_CYCLES;
   int pass_done_cycle = 0;
   bit est_check_on = 1;
   int probe_tap = -1;
@@ -153,7 +156,7 @@ module lane_tile_tb;
 
     // end-of-pass step
     if (pass_done === 1'b1) begin
-      if (pass_pending && !pass_seen && cycle >= pass_start + WINDOW_OPEN && cycle <= pass_start + DONE_LAST) begin
+      if (pass_pending && !pass_seen && cycle >= pass_start + window_open && cycle <= pass_start + done_last) begin
         pass_seen = 1;
         pass_done_cycle = cycle;
         for (int k = 0; k < TAPS; k++)
@@ -164,15 +167,15 @@ module lane_tile_tb;
     end else if (pass_done !== 1'b0) begin
       fail("pass_done unknown");
     end
-    if (pass_pending && !pass_seen && cycle == pass_start + WINDOW_CLOSE) begin
+    if (pass_pending && !pass_seen && cycle == pass_start + window_close) begin
       for (int k = 0; k < TAPS; k++)
         estimate_now[k] = estimate_after[k];
     end
-    if (pass_pending && !pass_seen && cycle == pass_start + DONE_LAST) begin
-      fail("pass_done missing by cycle 270 of the pass");
+    if (pass_pending && !pass_seen && cycle == pass_start + done_last) begin
+      fail($sformatf("pass_done missing by cycle %0d of the pass", done_last));
       pass_pending = 0;
     end
-    if (pass_pending && pass_seen && cycle > pass_start + DONE_LAST)
+    if (pass_pending && pass_seen && cycle > pass_start + done_last)
       pass_pending = 0;
 
     // variance port
@@ -220,7 +223,7 @@ module lane_tile_tb;
       end else begin
         read_option_a[r] = estimate_now[tap];
         read_option_b[r] = estimate_now[tap];
-        if (pass_pending && !pass_seen && cycle >= pass_start + WINDOW_OPEN && cycle < pass_start + WINDOW_CLOSE)
+        if (pass_pending && !pass_seen && cycle >= pass_start + window_open && cycle < pass_start + window_close)
           read_option_b[r] = estimate_after[tap];
       end
     end
@@ -310,12 +313,23 @@ module lane_tile_tb;
     int reset_cycles;
     int c0;
     int reset_left;
+    int length;
+    int feed_at;
+    int variance_at;
     control = vec(record, T_CONTROL);
     flags = vec(record, T_FLAGS);
     gap = int'(control[31:16]);
     reset_at = int'(vec(record, T_RESET_AT));
     reset_cycles = int'(vec(record, T_RESET_CYCLES));
     reset_left = 0;
+    length = BURST_WORDS;
+    feed_at = record * RECORD + T_FEED;
+    variance_at = record * RECORD + T_VARIANCE;
+    if (flags[2]) begin
+      length = int'(vec(record, T_LENGTH));
+      feed_at = int'(vec(record, T_DATA));
+      variance_at = feed_at + length;
+    end
 
     // gap: cycle of the first word is c0
     c0 = cycle + gap + 1;
@@ -346,17 +360,17 @@ module lane_tile_tb;
       end
     end
 
-    probe_from = c0 + BURST_WORDS / 2;
-    for (int w = 0; w <= (flags[1] && reset_at >= BURST_WORDS ? reset_at : BURST_WORDS - 1); w++) begin
+    probe_from = c0 + length / 2;
+    for (int w = 0; w <= (flags[1] && reset_at >= length ? reset_at : length - 1); w++) begin
       bit dropped;
       dropped = flags[1] && w >= reset_at;
-      if (w < BURST_WORDS) begin
+      if (w < length) begin
         feed_valid <= 1'b1;
         feed_first <= w == 0 && !dropped;
-        feed_last <= w == BURST_WORDS - 1;
-        feed_symbols <= vec(record, T_FEED + w)[FEED_BITS-1:0];
+        feed_last <= w == length - 1;
+        feed_symbols <= vectors[feed_at + w][FEED_BITS-1:0];
         if (!dropped)
-          var_expect[slot(cycle + 1 + VAR_LATENCY)] = vec(record, T_VARIANCE + w)[20:0];
+          var_expect[slot(cycle + 1 + VAR_LATENCY)] = vectors[variance_at + w][20:0];
       end else begin
         present_idle_feed();
       end
@@ -388,6 +402,9 @@ module lane_tile_tb;
       pass_pending = 1;
       pass_seen = 0;
       pass_start = c0;
+      window_open = length;
+      window_close = length + STEP_CYCLES - 1;
+      done_last = length + STEP_CYCLES;
       for (int k = 0; k < TAPS; k++)
         estimate_after[k] = vec(record, T_END_ESTIMATES + k)[15:0];
     end
@@ -503,9 +520,9 @@ module lane_tile_tb;
     change_offset[index] = probe_first - last_start;
     $display("tap %0d changes in cycle %0d of the pass, pass_done in cycle %0d", tap,
              change_offset[index], done_offset);
-    if (change_offset[index] > done_offset || change_offset[index] > WINDOW_CLOSE)
+    if (change_offset[index] > done_offset || change_offset[index] > window_close)
       fail($sformatf("tap %0d changes in cycle %0d, after pass_done or cycle %0d", tap,
-                     change_offset[index], WINDOW_CLOSE));
+                     change_offset[index], window_close));
   endtask
 
   // a write presented so that it lands at the end of a cycle of the pass

@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is a run that reached the stage named. Slack is at SS with 5%
+derates and ideal clocks before the clock tree. Hold, overflow and DRC are
+given only for runs that reached clock tree, global routing and detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - lane_tile, 40 taps
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,604 um2 cells
+   * - 002, run 1
+     - lane_tile, 40 taps
+     - placement
+     - -102 ps
+     - -184.8 ns
+     - not run
+     - not run
+     - not run
+     - die 169.02 x 66.96 um
+   * - 002, run 2
+     - lane_tile, 40 taps
+     - placement
+     - -48 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 002, run 3
+     - lane_tile, 32 taps
+     - placement
+     - -25.6 ps
+     - -1.1 ns
+     - not run
+     - not run
+     - not run
+     - die 153.04 x 60.48 um, cells 5,467 um2
+   * - 003, run 1
+     - estimator
+     - placement
+     - -60 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 003, run 2
+     - estimator
+     - placement
+     - -18.7 ps
+     - -60.7 ps
+     - not run
+     - not run
+     - not run
+     - die 1274.83 x 113.67 um
+
+Function checks of sign-off, run by CI on the RTL of this landing: both
+testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
+coverage and mutants pass at both levels. The surviving mutants are listed
+in ``signoff/pending``.
