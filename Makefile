@@ -52,7 +52,7 @@ $(TILE)/synth.v: $(TILE)/synth.sum
 	cp $(TILE_NETLIST) $@
 
 # floorplan with scan flops, taps and pins
-$(TILE)/floorplan.sum: $(TILE)/synth.v flow/lane_tile/floorplan.tcl flow/lane_tile/scan_swap.tcl flow/lane_tile/pin_order.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+$(TILE)/floorplan.sum: $(TILE)/synth.v flow/lane_tile/floorplan.tcl flow/common/scan_swap.tcl flow/lane_tile/pin_order.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
 	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT))
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sum
@@ -80,7 +80,7 @@ $(TILE)/global.odb: $(TILE)/global.sum
 	$(call stage,global_place,$(OPENROAD) flow/lane_tile/global_place.tcl)
 
 # detailed placement and repair
-$(TILE)/placed.sum: $(TILE)/global.odb flow/lane_tile/place.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+$(TILE)/placed.sum: $(TILE)/global.odb flow/lane_tile/place.tcl flow/common/reports.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
 	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS))
 
 $(TILE)/placed.odb: $(TILE)/placed.sum

@@ -25,16 +25,16 @@ reads the tile's width ``w`` and height ``h`` from its LEF and sets:
 
    * - Size
      - Rule
-     - With a 130 by 52 um tile
+     - With the 153.036 by 60.48 um tile
    * - tile pitch ``p``
      - ``w`` plus the 5 um channel, rounded up to 0.432 um
-     - 135.216 um
+     - 158.112 um
    * - die width
      - ``7 p + w`` plus a 7.5 um strip at each end, rounded up to a site
-     - 1091.556 um
+     - 1274.832 um
    * - die height
      - ``h`` plus the 53 um spine, rounded up to a row
-     - 105.03 um
+     - 113.67 um
    * - core
      - the die less 1.08 um (four rows, twenty sites) on each side
      -
@@ -68,12 +68,15 @@ stops the floorplan.
      - Place
    * - ``lane_tile``
      - R0
-     - lane ``n`` at ``x = x0 + n p``, its top edge 1.08 um below the die's
-       top, ``x0`` chosen so the two end strips are equal
+     - lane ``n`` at ``x = x0 + n p``, its top edge on the 2.16 um grid
+       just below the core's top (1.35 um below the die's), ``x0`` chosen
+       so the two end strips are equal to within one grid step (7.344 and
+       7.668 um)
    * - ``fakeram7_256x32``
      - MY in lanes 0 to 3, R0 in lanes 4 to 7
      - at the outer edge of its slice, flush with its tile's west (lanes 0
-       to 3) or east (lanes 4 to 7) edge, 4.32 um above the die's bottom
+       to 3) or east (lanes 4 to 7) edge to within one grid step, 4.32 um
+       above the die's bottom
    * - ``fakeregfile_128x64``
      - as the capture memory
      - 20 um further towards the die centre, at the same height

@@ -156,7 +156,11 @@ The feed symbols are laid out as on the capture port: bits ``10i+7:10i``
 hold sample ``i`` and bits ``10i+9:10i+8`` its decision. The words of a pass
 arrive in consecutive cycles, each with ``feed_valid``, from the word with
 ``feed_first`` to the word with ``feed_last``. Cycles without
-``feed_valid`` may separate passes. ``cfg_shift``, ``cfg_cursor`` and
+``feed_valid`` may separate passes. A word with ``feed_valid`` between a
+pass's last word and the next ``feed_first`` belongs to no pass: nothing
+is accumulated and the variance port stays 0. The top feeds passes of 256
+words, and the tile takes passes of other lengths too. For a pass of ``L``
+words the rules below hold with ``L - 1`` in place of 255. ``cfg_shift``, ``cfg_cursor`` and
 ``cfg_update`` must not change during a pass.
 
 Cycle 0 of a pass is the cycle in which its first word is in the feed
@@ -164,7 +168,9 @@ register.
 
 * The variance port shows word ``w`` in cycle ``w + VAR_LATENCY`` (6).
   ``var_valid`` is high exactly for the words with ``3w >= TAPS - 1``.
-  While ``var_valid`` is low, ``var_sign`` and ``var_square`` are 0.
+  While ``var_valid`` is low, ``var_sign`` and ``var_square`` are 0. Bit 1
+  of ``var_square`` is always 0, since no integer square has it set, and
+  the top does not register it.
 * The end-of-pass step of a pass of 256 words writes its last estimate no
   later than cycle ``255 + floor((TAPS - 1) / 3)`` (268 at 40 taps), so
   that the first reconstructed word of a following pass, fed without a gap,
@@ -183,8 +189,9 @@ A write presented in cycle ``t`` changes the estimate at the end of cycle
 old value and one presented a cycle later returns the new one. A select of
 ``TAPS`` or more reads 0 and ignores writes.
 
-Where an estimate write and the end-of-pass step take effect at the same
-edge, the step wins for every tap and the write is lost. Which words of a
+An estimate write presented while the end-of-pass step runs, from cycle
+261 of a 256-word pass to the cycle of the step's last estimate write (265
+at 32 taps), is lost, so the step wins for every tap. Which words of a
 pass see an estimate written during that pass is not specified. The top
 writes estimates only while its lane is idle, so neither case arises there.
 
@@ -472,7 +479,7 @@ Outside a data phase ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 A transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other
 than 0, ends in ERROR at once. So does every transfer while the fabric side
 sees the core not ready, and every transfer in the 32 fabric cycles after
-the fabric reset is released. Every other transfer is passed to the core
+the fabric reset synchronizer releases (two fabric cycles after the port). Every other transfer is passed to the core
 domain, one at a time, by a four-phase request and acknowledge:
 
 1. The fabric side loads the held request (address, write flag, write

@@ -89,25 +89,31 @@ Latencies and margins
 Tile pipeline
 ~~~~~~~~~~~~~
 
+Cycle 0 is the cycle in which a word is in the tile's feed register.
+
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
    * - 0
-     - feed register, decision and sample delay lines
+     - term select (``+-h``, ``+-3h``) and six carry-save levels, from
+       ``TAPS + 1`` rows (one holds the sign and rounding constant) to 4
    * - 1
-     - term select (``+-h``, ``+-3h``) and the first carry-save levels
+     - two more carry-save levels to 2 rows, and the carry out of the 8
+       bits that rounding drops
    * - 2
-     - the remaining carry-save levels
+     - carry-propagate add, giving the rounded sum
    * - 3
-     - carry-propagate add and rounding
+     - residual and 10-bit saturation
    * - 4
-     - residual and saturation
+     - ``3e``, the residual copies (one per group of about ten taps), and
+       the square's partial products
    * - 5
-     - square, and the residual copies for the correlator
+     - accumulation of the three products of every tap, and the square's
+       final add
    * - 6
-     - variance register; accumulation
+     - variance register
 
 The variance latency, 6 cycles from the feed register to the variance
 register, is within the 10 cycles that the top's alignment allows, and does
@@ -119,18 +125,25 @@ End-of-pass update
 
 The first word of the next pass that is reconstructed is word
 ``floor((TAPS - 1) / 3)``, which enters the feed register in cycle
-``256 + floor((TAPS - 1) / 3)`` when passes follow each other without a gap.
-Every estimate, and every stored ``3 h[k]``, must therefore be written by
-cycle ``255 + floor((TAPS - 1) / 3)``: 268 at 40 taps and 265 at 32. The
-last word of a pass enters in cycle 255 and is accumulated in cycle 261.
-The estimates are written at the end of the following cycle and their
-``3 h`` copies one cycle later, so the last write lands in cycle 263, with
-5 cycles of margin at 40 taps and 2 at 32.
+``256 + floor((TAPS - 1) / 3)`` when passes follow each other without a gap,
+and its term select reads the estimates in that cycle. Every estimate, and
+every stored ``3 h[k]``, must therefore be written by the end of cycle
+``255 + floor((TAPS - 1) / 3)``: 265 at 32 taps and 268 at 40.
+
+The last word of a pass enters in cycle 255 and is accumulated in cycle
+260. The update units then take the taps in rows, one row a cycle: row
+``j`` is read in cycle ``261 + j``, added and saturated in the next cycle,
+and written with its ``3h`` copy at the end of cycle ``263 + j``. The rows
+are as many as the limit allows, ``floor((TAPS - 1) / 3) - 7``, and each
+unit serves one tap of every row, so 32 taps take 3 rows and 11 units, and
+the last write lands at the end of cycle 265, exactly on the limit. ``pass_done`` is high in the following cycle. An estimate write
+from the estimate port that takes effect while the update runs may be
+lost, which the top avoids by writing estimates only to idle lanes.
 
 AHB handshake
 ~~~~~~~~~~~~~
 
-The core completes every access within 16 core cycles (18 ns). The longest
+The core completes every access within 16 core cycles (18 ns); the RTL takes at most 10 from the request at its port. The longest
 that an access taken just before a fabric reset can keep the acknowledge
 high is the request synchronizer (2 core cycles), the access, the
 acknowledge synchronizer (2 fabric cycles), the request's fall seen by the

@@ -270,11 +270,16 @@ module lane_tile_tb;
     wdata_sent[s] = data;
   endtask
 
+  // valid words without feed_first between passes belong to no pass
+  bit stray_words = 0;
+
   task automatic present_idle_feed();
     logic [31:0] junk;
+    bit stray;
     junk = random_word();
-    feed_valid <= 1'b0;
-    feed_first <= junk[30];
+    stray = stray_words && junk[29];
+    feed_valid <= stray;
+    feed_first <= junk[30] && !stray;
     feed_last <= junk[31];
     feed_symbols <= junk[FEED_BITS-1:0];
   endtask
@@ -572,6 +577,7 @@ module lane_tile_tb;
     int records;
     int reset_cycles;
     void'($value$plusargs("test=%s", test_name));
+    stray_words = test_name == "saturate";
     $readmemh($sformatf("tests/cases/lane_tile_%s.hex", test_name), vectors);
     records = int'(vectors[VECTOR_WORDS - 1]);
     if (records <= 0 || records > 60) begin

@@ -57,7 +57,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 
 # floorplan: scan flops, outline, macros, pins, rows and lane regions
 $(TOP)/floorplan.sum: $(TOP)/synth.v FORCE
-	$(call top_checksum,$(TOP)/synth.v $(TOP_TILE_LEF) flow/estimator/floorplan.tcl flow/estimator/pins.tcl flow/estimator/scan_swap.tcl $(TOP_COMMON),$(ASAP7_USE_VT))
+	$(call top_checksum,$(TOP)/synth.v $(TOP_TILE_LEF) flow/estimator/floorplan.tcl flow/estimator/pins.tcl flow/common/scan_swap.tcl $(TOP_COMMON),$(ASAP7_USE_VT))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call top_stage,floorplan,$(TOP_ENV) $(OPENROAD) flow/estimator/floorplan.tcl)
@@ -71,7 +71,7 @@ $(TOP)/pdn.odb $(TOP)/power_sources.toml &: $(TOP)/pdn.sum
 
 # placement with the macros fixed, chains stitched after global placement
 $(TOP)/placed.sum: $(TOP)/pdn.odb FORCE
-	$(call top_checksum,$(TOP)/pdn.odb $(TOP_TILE_LIB) flow/estimator/place.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+	$(call top_checksum,$(TOP)/pdn.odb $(TOP_TILE_LIB) flow/estimator/place.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
 
 $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call top_stage,place,$(TOP_ENV) $(OPENROAD) flow/estimator/place.tcl)

@@ -8,7 +8,7 @@ read_lef $::env(TILE_LEF)
 read_verilog build/estimator/synth.v
 link_design estimator
 
-source flow/estimator/scan_swap.tcl
+source flow/common/scan_swap.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -107,30 +107,8 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# reports at SS
-set reports build/estimator/reports
-file mkdir $reports
-report_checks -path_delay max -group_path_count 20 -format end > $reports/placed_endpoints.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pin net} -digits 1 > $reports/placed_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
-report_worst_slack -max
-report_tns
-report_wns
-report_design_area
-
-# flavor share and the lanes' slices
-set counts {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
-  dict incr counts $flavor
-}
-set cells [tcl::mathop::+ {*}[dict values $counts]]
-dict for {flavor count} $counts {
-  puts [format "flavor %s: %d of %d cells (%.1f%%)" $flavor $count $cells [expr {100.0 * $count / $cells}]]
-}
+source flow/common/reports.tcl
+placement_reports build/estimator/reports
 puts "scan chains: core $core_chains, fabric $fabric_chains"
 
 write_db build/estimator/placed.odb

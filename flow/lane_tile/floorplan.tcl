@@ -6,7 +6,7 @@ read_verilog build/lane_tile/synth.v
 link_design lane_tile
 read_sdc constraints/lane_tile_func.sdc
 
-source flow/lane_tile/scan_swap.tcl
+source flow/common/scan_swap.tcl
 
 # tap count from the netlist
 set block [ord::get_db_block]
