@@ -50,7 +50,9 @@ verdict SIGNOFF PASS signs the design off.
 `make ci` runs `scripts/ci.sh`: `signoff run` with the groups lock, design,
 bench, mutants and coverage at both levels, the lane tile through global
 placement with its constraint, supply and floorplan checks and its early
-sign-off, and the top's synthesis with its early sign-off.
+sign-off, and the top's synthesis with its early sign-off and its floorplan
+check. It takes about 13 minutes on the 15-core machine from a clean
+checkout and closes with a line of the form `5 passed, 0 failed`.
 
 ## Layout of the repository
 
