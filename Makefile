@@ -25,6 +25,15 @@ tile-synth: $(TILE)/synth.v
 
 tile-place: $(TILE)/placed.odb $(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib $(TILE)/views/lane_tile_ff.lib $(TILE)/views/lane_tile_tt.lib
 
+.PHONY: tile-cts tile-route
+
+# clock reports of a stage at each corner
+STAGE_REPORTS = $(foreach corner,ss ff tt,$(TILE)/reports/$(1)_$(corner)_clock.rpt)
+
+tile-cts: $(TILE)/cts.odb $(call STAGE_REPORTS,cts)
+
+tile-route: $(TILE)/routed.odb $(call STAGE_REPORTS,route)
+
 # A stage is redone only when the checksum of its inputs changes: each .sum file is rewritten
 # on every run, but keeps its date unless its content differs.
 define checksum
@@ -98,6 +107,37 @@ $(TILE)/views/lane_tile_ff.lib: $(TILE)/views.sum
 
 $(TILE)/views/lane_tile_tt.lib: $(TILE)/views.sum
 	$(call stage,views_tt,VIEW_CORNER=TT $(OPENROAD) flow/lane_tile/views.tcl)
+
+# clock tree and timing repair
+$(TILE)/cts.sum: $(TILE)/placed.odb $(TILE)/slice_sites.tsv flow/lane_tile/cts.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+
+$(TILE)/cts.odb: $(TILE)/cts.sum
+	$(call stage,cts,$(OPENROAD) flow/lane_tile/cts.tcl)
+
+# global and detailed routing and fill, with the thread count in the checksum because the router's result depends on it
+$(TILE)/routed.sum: $(TILE)/cts.odb flow/lane_tile/route.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(THREADS))
+
+$(TILE)/routed.odb: $(TILE)/routed.sum
+	$(call stage,route,$(OPENROAD) flow/lane_tile/route.tcl)
+
+# timing and clock reports after each stage, one corner a session
+$(TILE)/reports/cts_reports.sum: $(TILE)/cts.odb flow/lane_tile/stage_reports.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT))
+
+$(call STAGE_REPORTS,cts) &: $(TILE)/reports/cts_reports.sum
+	$(call stage,cts_report_ss,REPORT_STAGE=cts REPORT_CORNER=SS $(OPENROAD) flow/lane_tile/stage_reports.tcl)
+	$(call stage,cts_report_ff,REPORT_STAGE=cts REPORT_CORNER=FF $(OPENROAD) flow/lane_tile/stage_reports.tcl)
+	$(call stage,cts_report_tt,REPORT_STAGE=cts REPORT_CORNER=TT $(OPENROAD) flow/lane_tile/stage_reports.tcl)
+
+$(TILE)/reports/route_reports.sum: $(TILE)/routed.odb flow/lane_tile/stage_reports.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT))
+
+$(call STAGE_REPORTS,route) &: $(TILE)/reports/route_reports.sum
+	$(call stage,route_report_ss,REPORT_STAGE=route REPORT_CORNER=SS $(OPENROAD) flow/lane_tile/stage_reports.tcl)
+	$(call stage,route_report_ff,REPORT_STAGE=route REPORT_CORNER=FF $(OPENROAD) flow/lane_tile/stage_reports.tcl)
+	$(call stage,route_report_tt,REPORT_STAGE=route REPORT_CORNER=TT $(OPENROAD) flow/lane_tile/stage_reports.tcl)
 
 # check run, shown and logged
 define check

@@ -48,6 +48,17 @@ Stages
      - ``placed.odb``, ``reports/``
      - port buffers, electrical repair, legalization, setup repair,
        reports at SS
+   * - clock tree
+     - ``cts.tcl``, ``stage_reports.tcl``
+     - ``cts.odb``, ``reports/cts_*``
+     - clock tree for ``clk_core`` with the clock gates in it, SDC read
+       again with the tree built, setup and hold repair at SS and FF,
+       detailed placement, slice sites checked
+   * - routing
+     - ``route.tcl``, ``stage_reports.tcl``
+     - ``grouted.odb``, ``routed.odb``, ``reports/route_*``
+     - global route on M2 to M6 (stops on overflow), antenna check,
+       detailed route (stops on violations), filler cells
    * - views
      - ``views.tcl``
      - ``views/lane_tile.lef``, ``lane_tile_ss.lib``, ``lane_tile_ff.lib``
@@ -81,6 +92,9 @@ corners loaded both views get the slow clock-to-output.
        floorplan checks below
    * - ``check-floorplan``
      - the floorplan check on ``placed.odb``
+   * - ``tile-cts``, ``tile-route``
+     - the clock tree and the routed database, with reports at SS, FF and
+       TT
 
 Outline
 -------

@@ -72,6 +72,15 @@ routing.
      - not run
      - not run
      - die 1274.83 x 113.67 um
+   * - 005
+     - lane_tile, 32 taps
+     - detailed route
+     - -85.7 ps
+     - -14.2 ns
+     - +3.2 ps at FF
+     - 0
+     - 0 (router)
+     - die 153.04 x 60.48 um
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),

@@ -1,0 +1,63 @@
+source flow/common/asap7.tcl
+tool_threads
+read_db build/lane_tile/cts.odb
+read_asap7_liberty SS
+set ::clock_tree_built 1
+read_sdc constraints/lane_tile_func.sdc
+set_propagated_clock [all_clocks]
+set_asap7_rc
+set reports build/lane_tile/reports
+file mkdir $reports
+
+# global route, signals on M2 to M6 and the tree on M4 to M6
+# Overflow stops the stage before detailed routing. The congestion report names the crowded
+# tiles, and the database is kept for a look at them.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+file delete -force $reports/route_congestion.rpt build/lane_tile/grouted.failed.odb
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose} message]} {
+  write_db build/lane_tile/grouted.failed.odb
+  error $message
+}
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format end > $reports/route_global_endpoints.rpt
+report_worst_slack -max
+report_tns -max
+write_guides build/lane_tile/grouted.guide
+write_db build/lane_tile/grouted.odb
+
+# ASAP7's technology LEF has no antenna rules and the kit no diode, so this check is expected
+# to find nothing, and a violation stops the script in repair_antennas
+if {[check_antennas -report_file $reports/route_antennas_global.rpt]} {
+  repair_antennas
+}
+
+file delete -force $reports/route_drc.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "detailed route: $violations violations"
+check_antennas -report_file $reports/route_antennas.rpt
+file delete -force build/lane_tile/routed.failed.odb
+if {$violations} {
+  write_db build/lane_tile/routed.failed.odb
+  error "detailed route left $violations violations, listed in $reports/route_drc.rpt"
+}
+
+# fill of each threshold-voltage flavor without decap, because decap added after routing can break spacing to wires
+set fillers {}
+foreach vt $vt_flavors {
+  set flavor [string map {VT ""} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+write_db build/lane_tile/routed.odb
