@@ -15,8 +15,9 @@ which holds eight `fakeram7_256x32` capture memories and eight
 The lane tile after placement: logic in blue, flip-flops in green, and the
 32 scripted columns of estimate and accumulator bits in orange.
 
-The design is not signed off. It has been taken through placement at both
-levels; clock trees, routing and a whole `signoff` run are still to come.
+The design is not signed off. Both levels have been placed and the lane
+tile routed once; the top's clock tree and routing, and a whole `signoff`
+run at each level, are still to come.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ on commit `HEAD` of this branch unless a run says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock | 888 ps at SS, 5% OCV | lane tile placed: WNS -25.6 ps; top placed: WNS -12.8 ps (ideal clocks, no parasitics) | `runs/002`, `runs/003` |
+| Compute clock | 888 ps at SS, 5% OCV | lane tile placed: WNS -25.6 ps; top placed: WNS -18.7 ps (ideal clocks, no parasitics); lane tile routed and extracted: WNS -85.7 ps, TNS -14.2 ns (not met) | `runs/002`, `runs/003`, `runs/005` |
 | Fabric clock | 2.0 ns | met at placement (no failing fabric path) | `runs/003` |
 | Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run |
 | Tile size | about 26,000 cells (estimate), at most 52,000 | 38,590 at synthesis, 40,913 placed, at 32 taps | `runs/001`, `runs/002` |
@@ -34,7 +35,9 @@ on commit `HEAD` of this branch unless a run says otherwise.
 | Channels between tiles | at most 10 um | 5.08 um | `runs/003` |
 | SLVT share | at most 32% | tile 9.0%, top 21.0% placed | `runs/002`, `runs/003` |
 | Tile latency | at most 10 cycles | 6 cycles (feed register to variance register) | tile testbench |
-| Hold, routing, DRC, LVS, IR drop, power | see the limits | not run yet | |
+| Hold | 8 ps uncertainty, FF | lane tile routed: +3.2 ps at FF; top not run | `runs/005` |
+| Routing | M2 to M6 in the tile | lane tile: no overflow, 0 router violations; top not routed | `runs/005` |
+| DRC, LVS, IR drop, power | see the limits | not run yet | |
 
 ## Building and testing
 
