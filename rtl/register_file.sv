@@ -40,8 +40,9 @@ module register_file
   input  logic [6:0]                           flags
 );
 
-  // lane access register, estimate or table read, lane read register
-  localparam int RESPONSE_STAGES = EST_READ_LATENCY + 3;
+  // lane access register, estimate or table read, lane read register, the lane's read
+  // word here and the response register
+  localparam int RESPONSE_STAGES = EST_READ_LATENCY + 4;
 
   // address decode
   logic [3:0] region;
@@ -101,7 +102,7 @@ module register_file
   logic decoded_status;
   logic decoded_result;
   logic decoded_lane_access;
-  logic [2:0] decoded_lane;
+  logic [LANES-1:0] decoded_select;
   logic [2:0] decoded_result_index;
   logic [LANES-1:0] config_write;
   logic [LANES-1:0] results_clear;
@@ -123,7 +124,9 @@ module register_file
     decoded_status <= is_status;
     decoded_result <= is_result;
     decoded_lane_access <= is_estimate || is_table;
-    decoded_lane <= lane;
+    for (int n = 0; n < LANES; n++) begin
+      decoded_select[n] <= lane_region && lane == 3'(n);
+    end
     decoded_result_index <= 3'(offset - 10'h004);
     access_estimate <= is_estimate;
     access_write <= request_write;
@@ -237,13 +240,13 @@ module register_file
     end
   end
 
-  // read data of the registers held here
+  // Read data. Each lane's read word is selected and registered in its own bank, one cycle
+  // ahead of the response, so that no path runs from the decoded address out to the lanes
+  // and back in one cycle (setup -29.1 ps at SS from decoded_lane to response_rdata in
+  // runs/015, where the 8-to-1 multiplexer of the read words spread along the die).
   logic [LANES-1:0] busy;
-  logic [31:0] local_rdata;
-  logic [31:0] status_word;
-  logic [31:0] config_word;
-  logic [31:0] result_word;
-  logic [3:0][31:0] variance_word;
+  logic [31:0] lanes_word;
+  logic [LANES-1:0][31:0] lane_read_word;
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
@@ -251,30 +254,44 @@ module register_file
     end
   end
 
-  assign status_word = {7'd0, results_valid[decoded_lane], lane_word[decoded_lane], lane_pass[decoded_lane], 5'd0, lane_state[decoded_lane]};
-  assign config_word = {cfg_stats_first[decoded_lane], cfg_last_pass[decoded_lane], 3'd0, cfg_update[decoded_lane], 1'b0, cfg_cursor[decoded_lane], 3'd0, cfg_shift[decoded_lane]};
+  for (genvar n = 0; n < LANES; n++) begin : gen_read
+    logic [31:0] status_word;
+    logic [31:0] config_word;
+    logic [31:0] result_word;
 
-  assign variance_word = lane_variance[decoded_lane];
+    assign status_word = {7'd0, results_valid[n], lane_word[n], lane_pass[n], 5'd0, lane_state[n]};
+    assign config_word = {cfg_stats_first[n], cfg_last_pass[n], 3'd0, cfg_update[n], 1'b0, cfg_cursor[n], 3'd0, cfg_shift[n]};
 
-  always_comb begin
-    case (decoded_result_index)
-      3'd4: result_word = 32'(signed'(lane_margin[decoded_lane]));
-      3'd5: result_word = 32'(lane_flags[decoded_lane]);
-      default: result_word = variance_word[decoded_result_index[1:0]];
-    endcase
+    always_comb begin
+      case (decoded_result_index)
+        3'd4: result_word = 32'(signed'(lane_margin[n]));
+        3'd5: result_word = 32'(lane_flags[n]);
+        default: result_word = lane_variance[n][decoded_result_index[1:0]];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (!decoded_select[n]) begin
+        lane_read_word[n] <= '0;
+      end else if (decoded_lane_access) begin
+        lane_read_word[n] <= lane_rdata[n];
+      end else if (decoded_status) begin
+        lane_read_word[n] <= status_word;
+      end else if (decoded_config) begin
+        lane_read_word[n] <= config_word;
+      end else if (decoded_result) begin
+        lane_read_word[n] <= result_word;
+      end else begin
+        lane_read_word[n] <= '0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (decoded_lanes) begin
-      local_rdata <= {16'd0, results_valid, busy};
-    end else if (decoded_status) begin
-      local_rdata <= status_word;
-    end else if (decoded_config) begin
-      local_rdata <= config_word;
-    end else if (decoded_result) begin
-      local_rdata <= result_word;
+      lanes_word <= {16'd0, results_valid, busy};
     end else begin
-      local_rdata <= '0;
+      lanes_word <= '0;
     end
   end
 
@@ -291,13 +308,20 @@ module register_file
     end
   end
 
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = lanes_word;
+    for (int n = 0; n < LANES; n++) begin
+      read_word = read_word | lane_read_word[n];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decoded_error || decoded_write) begin
       response_rdata <= '0;
-    end else if (decoded_lane_access) begin
-      response_rdata <= lane_rdata[decoded_lane];
     end else begin
-      response_rdata <= local_rdata;
+      response_rdata <= read_word;
     end
   end
 
