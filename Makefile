@@ -9,6 +9,11 @@ export ASAP7_USE_VT ?= LVT SLVT
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# The top's stages may take more threads once the tile is routed; the default keeps both
+# levels at THREADS when they run side by side.
+TOP_THREADS ?= $(THREADS)
+export TOP_THREADS
+TOP_OPENROAD := THREADS=$(TOP_THREADS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TILE := build/lane_tile
 TILE_RTL := rtl/estimator_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/lane_tile.sv
 TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -2,6 +2,7 @@ source flow/common/asap7.tcl
 source flow/estimator/stage_procs.tcl
 source flow/common/routing.tcl
 source flow/common/flavor_swap.tcl
+source flow/estimator/flavor_hold.tcl
 tool_threads
 read_db build/estimator/routed.odb
 
@@ -37,10 +38,11 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 
 # Repair works on the extracted parasitics, and nets that it changes get the placement
-# estimate. The margins cover the difference once they are routed.
+# estimate. The margins cover part of the difference once every net is routed again: in
+# runs/015 margins of 6 and 8 ps left -29.1 ps of setup and -4.1 ps of hold after routing.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 6 -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 12 -repair_tns 100
+repair_timing -hold -hold_margin 16
 adopt_new_cells
 eco_legalize -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file build/estimator/reports/eco_congestion.rpt
@@ -64,6 +66,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 set masters_before [cell_masters]
+set setup_floor [expr {min([worst_slack -max], 3.0)}]
+puts "hold swaps after routing: [swap_for_hold 3.0 $setup_floor] cells to LVT"
 set hold_floor [expr {min([worst_slack -min], 2.0)}]
 puts "setup swaps after routing: [swap_for_setup 3.0 $hold_floor] cells to SLVT"
 report_worst_slack -max

@@ -76,72 +76,72 @@ $(TOP)/floorplan.sum: $(TOP)/synth.v FORCE
 	$(call top_checksum,$(TOP)/synth.v $(TOP_TILE_LEF) flow/estimator/floorplan.tcl flow/estimator/pins.tcl flow/common/scan_swap.tcl $(TOP_COMMON),$(ASAP7_USE_VT))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
-	$(call top_stage,floorplan,$(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/floorplan.tcl)
+	$(call top_stage,floorplan,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/floorplan.tcl)
 
 # power grid and the bump feed points for sign-off
 $(TOP)/pdn.sum: $(TOP)/floorplan.odb FORCE
 	$(call top_checksum,$(TOP)/floorplan.odb flow/estimator/pdn.tcl $(TOP_COMMON),)
 
 $(TOP)/pdn.odb $(TOP)/power_sources.toml &: $(TOP)/pdn.sum
-	$(call top_stage,pdn,$(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/pdn.tcl)
+	$(call top_stage,pdn,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/pdn.tcl)
 
 # placement with the macros fixed, chains stitched after global placement
 $(TOP)/placed.sum: $(TOP)/pdn.odb FORCE
 	$(call top_checksum,$(TOP)/pdn.odb $(TOP_EARLY_LIB) flow/estimator/place.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
 
 $(TOP)/placed.odb: $(TOP)/placed.sum
-	$(call top_stage,place,$(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/place.tcl)
+	$(call top_stage,place,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/place.tcl)
 
 # clock tree, tile pre-skew and timing repair
 $(TOP)/cts.sum: $(TOP)/placed.odb FORCE
 	$(call top_checksum,$(TOP)/placed.odb flow/estimator/cts.tcl $(TOP_EARLY_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TILE_EARLY_STAGE))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
-	$(call top_stage,cts,$(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/cts.tcl)
+	$(call top_stage,cts,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/cts.tcl)
 
 # global and detailed routing and fill, with the thread count in the checksum because the router's result depends on it
 $(TOP)/routed.sum: $(TOP)/cts.odb FORCE
-	$(call top_checksum,$(TOP)/cts.odb flow/estimator/route.tcl flow/common/routing.tcl $(TOP_EARLY_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(THREADS))
+	$(call top_checksum,$(TOP)/cts.odb flow/estimator/route.tcl flow/common/routing.tcl $(TOP_EARLY_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TOP_THREADS))
 
 $(TOP)/routed.odb: $(TOP)/routed.sum
-	$(call top_stage,route,$(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/route.tcl)
+	$(call top_stage,route,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/route.tcl)
 
 # timing and clock reports after each stage, one corner a session
 $(TOP)/reports/cts_reports.sum: $(TOP)/cts.odb FORCE
 	$(call top_checksum,$(TOP)/cts.odb flow/estimator/stage_reports.tcl $(TOP_EARLY_COMMON),$(ASAP7_USE_VT) $(TILE_EARLY_STAGE))
 
 $(call TOP_STAGE_REPORTS,cts) &: $(TOP)/reports/cts_reports.sum
-	$(call top_stage,cts_report_ss,REPORT_STAGE=cts REPORT_CORNER=SS $(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/stage_reports.tcl)
-	$(call top_stage,cts_report_ff,REPORT_STAGE=cts REPORT_CORNER=FF $(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/stage_reports.tcl)
+	$(call top_stage,cts_report_ss,REPORT_STAGE=cts REPORT_CORNER=SS $(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/stage_reports.tcl)
+	$(call top_stage,cts_report_ff,REPORT_STAGE=cts REPORT_CORNER=FF $(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/stage_reports.tcl)
 
 $(TOP)/reports/route_reports.sum: $(TOP)/routed.odb FORCE
 	$(call top_checksum,$(TOP)/routed.odb flow/estimator/stage_reports.tcl $(TOP_EARLY_COMMON),$(ASAP7_USE_VT) $(TILE_EARLY_STAGE))
 
 $(call TOP_STAGE_REPORTS,route) &: $(TOP)/reports/route_reports.sum
-	$(call top_stage,route_report_ss,REPORT_STAGE=route REPORT_CORNER=SS $(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/stage_reports.tcl)
-	$(call top_stage,route_report_ff,REPORT_STAGE=route REPORT_CORNER=FF $(TOP_EARLY_ENV) $(OPENROAD) flow/estimator/stage_reports.tcl)
+	$(call top_stage,route_report_ss,REPORT_STAGE=route REPORT_CORNER=SS $(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/stage_reports.tcl)
+	$(call top_stage,route_report_ff,REPORT_STAGE=route REPORT_CORNER=FF $(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/stage_reports.tcl)
 
 $(TOP)/reports/eco_reports.sum: $(TOP)/eco.odb FORCE
 	$(call top_checksum,$(TOP)/eco.odb flow/estimator/stage_reports.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(TILE_VIEW_STAGE))
 
 $(call TOP_STAGE_REPORTS,eco) &: $(TOP)/reports/eco_reports.sum
-	$(call top_stage,eco_report_ss,REPORT_STAGE=eco REPORT_CORNER=SS $(TOP_ENV) $(OPENROAD) flow/estimator/stage_reports.tcl)
-	$(call top_stage,eco_report_ff,REPORT_STAGE=eco REPORT_CORNER=FF $(TOP_ENV) $(OPENROAD) flow/estimator/stage_reports.tcl)
+	$(call top_stage,eco_report_ss,REPORT_STAGE=eco REPORT_CORNER=SS $(TOP_ENV) $(TOP_OPENROAD) flow/estimator/stage_reports.tcl)
+	$(call top_stage,eco_report_ff,REPORT_STAGE=eco REPORT_CORNER=FF $(TOP_ENV) $(TOP_OPENROAD) flow/estimator/stage_reports.tcl)
 
 # Last repair on the extracted routed top with the tile's routed views, with only its changed
 # nets routed again. The tile's abstract that the top was placed and routed with must be the
 # routed tile's, byte for byte: sign-off's macro check compares them.
 $(TOP)/eco.sum: $(TOP)/routed.odb FORCE
-	$(call top_checksum,$(TOP)/routed.odb $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) flow/estimator/eco.tcl flow/common/routing.tcl flow/common/flavor_swap.tcl flow/common/flavor_apply.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(THREADS))
+	$(call top_checksum,$(TOP)/routed.odb $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) flow/estimator/eco.tcl flow/common/routing.tcl flow/common/flavor_swap.tcl flow/estimator/flavor_hold.tcl flow/common/flavor_apply.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TOP_THREADS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	@cmp $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) || { echo "FAIL: the routed tile's abstract differs from the one the top was placed with"; exit 1; }
-	$(call top_stage,eco,$(TOP_ENV) $(OPENROAD) flow/estimator/eco.tcl)
-	$(call top_stage,eco_swaps,FLAVOR_DB_IN=$(TOP)/eco_routed.odb FLAVOR_SWAPS=$(TOP)/eco_swaps.txt FLAVOR_DB_OUT=$@ $(OPENROAD) flow/common/flavor_apply.tcl)
+	$(call top_stage,eco,$(TOP_ENV) $(TOP_OPENROAD) flow/estimator/eco.tcl)
+	$(call top_stage,eco_swaps,FLAVOR_DB_IN=$(TOP)/eco_routed.odb FLAVOR_SWAPS=$(TOP)/eco_swaps.txt FLAVOR_DB_OUT=$@ $(TOP_OPENROAD) flow/common/flavor_apply.tcl)
 
 # dead scan tie chains removed and the tree's nets renamed apart from its buffers
 $(TOP)/finished.sum: $(TOP)/eco.odb FORCE
 	$(call top_checksum,$(TOP)/eco.odb flow/estimator/finish.tcl flow/common/dead_cells.tcl $(TOP_COMMON),$(ASAP7_USE_VT))
 
 $(TOP)/finished.odb: $(TOP)/finished.sum
-	$(call top_stage,finish,$(OPENROAD) flow/estimator/finish.tcl)
+	$(call top_stage,finish,$(TOP_OPENROAD) flow/estimator/finish.tcl)
