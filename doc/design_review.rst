@@ -180,3 +180,53 @@ fix.
        ``3w - c`` after a fixed latency for every cursor, and its bin uses
        decisions ``3w - c``, ``3w - c - 1`` and ``3w - c - 2``.
      - ``test=workload`` (cursors 0 to 7 across lanes), tile testbench
+
+Register file read word
+-----------------------
+
+The register file's read path was changed after routing (commit
+``6c299a8``): each lane's read word is registered in its bank one cycle
+ahead of the response. A reader with no part in the change, given the
+requirements, the specification and the change, tried to break it. The top
+testbench's eight tests passed on the old and the new RTL with registers
+started at random values, every access was logged and compared between the
+two, and a four-state Icarus run of the core access and the register file
+covered the cases below. No case failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Case tried
+     - Severity
+     - Outcome
+     - Covered by
+   * - W1
+     - Table reads (the lane's read register holds table data for one cycle),
+       estimate reads, a read right after a write, back-to-back accesses,
+       the lanes register, unmapped addresses and a core reset in mid-access.
+     - none
+     - Same read data, response and ERROR or OKAY as before. Status reads of a
+       busy lane sample its counters one cycle later, which the
+       specification leaves open.
+     - ``test=workload``, ``test=reset_core``, ``test=ahb_errors``
+   * - W2
+     - Access time against the 16 core cycles of the specification.
+     - minor
+     - 11 cycles from the request at the core's port to the acknowledge,
+       against 10 before. No test holds the 16-cycle bound: the testbench
+       gives up only after 200 fabric cycles.
+     - not covered
+   * - W3
+     - The read words still cross the die, from each lane's bank through the
+       eight-way OR to the response register, now in one direction.
+     - minor
+     - Timed after routing in ``runs/016``.
+     - ``runs/016``
+   * - W4
+     - The change adds 264 flops without clock gating inside the outline
+       fixed at RTL freeze.
+     - minor
+     - Placed and routed in the same outline in ``runs/016``.
+     - ``runs/016``

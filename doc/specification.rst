@@ -173,7 +173,7 @@ lost, which the top avoids by writing estimates only to idle lanes.
 AHB handshake
 ~~~~~~~~~~~~~
 
-The core completes every access within 16 core cycles (18 ns); the RTL takes at most 11 from the request at its port. Of these, the register file takes 7 from the access request to the response: the decode with the lane's select, the lane's access register, the estimate or table read (2), the lane's read register, the read word registered in that lane's bank, and the response register. The read word's register splits the path from the decoded address out to the lanes and back into two cycles. The longest
+The core completes every access within 16 core cycles (14.2 ns); the RTL takes at most 11 from the request at its port. Of these, the register file takes 7 from the access request to the response: the decode with the lane's select, the lane's access register, the estimate or table read (2), the lane's read register, the read word registered in that lane's bank, and the response register. The read word's register splits the path from the decoded address out to the lanes and back into two cycles. The longest
 that an access taken just before a fabric reset can keep the acknowledge
 high is the request synchronizer (2 core cycles), the access, the
 acknowledge synchronizer (2 fabric cycles), the request's fall seen by the

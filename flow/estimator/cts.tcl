@@ -45,14 +45,43 @@ set memory_clocks {}
 set groups {}
 set port [$block findBTerm clk_core]
 set port_x [lindex [centre [$port getBBox]] 0]
+
+# The common units' registers and gates hang on the branch of the nearest tile, or on the common
+# root when the port is nearer. Read words and banks of the register file stand beside their
+# lanes, and in one common group they spread 488 to 792 ps of latency at SS after routing.
+set tile_pin_x {}
+foreach iterm [[$port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "lane_tile" && [regexp {^gen_lane\\\[([0-7])\\\]} [$inst getName] -> lane]} {
+    dict set tile_pin_x $lane [lindex [centre [$iterm getBBox]] 0]
+  }
+}
+
+proc nearest_branch {x} {
+  set best ""
+  set gap [expr {abs($x - $::port_x)}]
+  dict for {lane pin_x} $::tile_pin_x {
+    if {abs($x - $pin_x) < $gap} {
+      set best $lane
+      set gap [expr {abs($x - $pin_x)}]
+    }
+  }
+  return $best
+}
+
 foreach iterm [[$port getNet] getITerms] {
   set inst [$iterm getInst]
   set name [$inst getName]
+  set x [lindex [centre [$inst getBBox]] 0]
   if {[regexp {^gen_lane\\\[([0-7])\\\]} $name -> lane]} {
     set group lane$lane
   } else {
-    set lane [expr {[lindex [centre [$inst getBBox]] 0] < $port_x ? 3 : 4}]
-    set group [expr {$lane == 3 ? "common_west" : "common_east"}]
+    set lane [nearest_branch $x]
+    if {$lane ne ""} {
+      set group common_lane$lane
+    } else {
+      set group [expr {$x < $port_x ? "common_west" : "common_east"}]
+    }
   }
   switch -glob [[$inst getMaster] getName] {
     lane_tile {
@@ -137,7 +166,7 @@ dict for {group members} $groups {
   foreach member $members {
     lappend sinks [lindex $member 1]
   }
-  if {[string match lane* $group]} {
+  if {$lane ne ""} {
     set net [[[dict get $branch_roots $lane] findITerm Y] getNet]
     set point [list [lindex [lsearch -inline -index 1 $taps $lane] 0] $trunk_y]
   } else {
@@ -417,7 +446,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup, then hold with a few ps of margin at both corners
-repair_timing -setup -repair_tns 100 -verbose
+# Gate cloning copied a bank's clock gate after the tree, and the copy drove 20 clock pins 200 um
+# away with no tree below it (432 to 721 ps of latency within one gated group at SS), so every
+# repair after the tree runs without gate cloning.
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 5 -verbose
 adopt_new_cells
 detailed_placement -max_displacement {200 100}

@@ -41,7 +41,7 @@ global_route -start_incremental
 # estimate. The margins cover part of the difference once every net is routed again: in
 # runs/015 margins of 6 and 8 ps left -29.1 ps of setup and -4.1 ps of hold after routing.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 12 -repair_tns 100
+repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 16
 adopt_new_cells
 eco_legalize -max_displacement {200 100}

@@ -44,7 +44,7 @@ report_worst_slack -min
 repair_design
 legalize_and_reroute $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 5
 legalize_and_reroute $reports/route_congestion_timing.rpt
 check_placement -verbose
