@@ -37,6 +37,29 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 
+# The tree builder copies a clock gate whose registers lie far apart and moves the copy to the far
+# group, but builds no tree below it: in runs/016 a copy drove 19 clock pins with its own ICGx1.
+# Each copy gets a leaf buffer beside it.
+set block [ord::get_db_block]
+foreach gate [$block getInsts] {
+  if {![string match clone* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  set name clock_leaf_[regsub -all {\W+} [$gate getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "leaf buffer $name behind [$gate getName]: [llength $sinks] clock pins"
+}
+
 # Repair works on the extracted parasitics, and nets that it changes get the placement
 # estimate. The margins cover part of the difference once every net is routed again: in
 # runs/015 margins of 6 and 8 ps left -29.1 ps of setup and -4.1 ps of hold after routing.
