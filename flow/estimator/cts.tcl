@@ -446,9 +446,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup, then hold with a few ps of margin at both corners
-# Gate cloning copied a bank's clock gate after the tree, and the copy drove 20 clock pins 200 um
-# away with no tree below it (432 to 721 ps of latency within one gated group at SS), so every
-# repair after the tree runs without gate cloning.
+# Repairs after the tree run without gate cloning, so that only the tree builder copies clock
+# gates (the last repair buffers those copies). The tree came out the same with and without it.
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 5 -verbose
 adopt_new_cells
