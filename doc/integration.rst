@@ -93,7 +93,7 @@ lists in ``flow/estimator/pins.tcl``, which the floorplan stage also uses to
 place the pins. A change of order is made in those lists and the manual is
 then written again. The layout check compares the pins of each edge of the
 finished top with the manual, and found them as written on all three edges
-(``runs/015``). Exact coordinates are in the abstract.
+(``runs/016``). Exact coordinates are in the abstract.
 
 The port budgets, the driving cell and the output load are those of the
 specification (Timing budgets). They count from the mean clock arrival at
@@ -214,13 +214,13 @@ delay for each clock.
      - FF
      - Run
    * - top registers, late arrival
-     - 557.5 to 646.4 ps
-     - 369.1 to 454.2 ps
-     - layout check on the final top of ``runs/015``
+     - 472.3 to 690.5 ps
+     - 318.9 to 494.1 ps
+     - layout check on the final top of ``runs/016``
    * - tile registers, late arrival, flat
-     - 518.4 to 627.3 ps
-     - 346.9 to 419.9 ps
-     - flat timing check, ``runs/015``
+     - 589.5 to 689.5 ps
+     - 390.1 to 453.8 ps
+     - flat timing check, ``runs/016``
    * - tile registers from the tile's clock pin
      - 227.6 to 299.5 ps
      - 135.0 to 176.3 ps
@@ -231,8 +231,10 @@ functional constraints, extracted parasitics and propagated clocks, and
 gives the late arrival of each register. It leaves the tiles and memories
 out of the top's figures; the flat timing check gives the tiles' registers
 through both netlists. ``clk_fabric`` reaches the top's fabric registers at
-85.0 to 90.2 ps at SS and 48.6 to 53.9 ps at FF, late arrival (layout
-check, ``runs/015``).
+99.5 to 105.0 ps at SS and 59.1 to 63.6 ps at FF, late arrival (layout
+check, ``runs/016``). The top's wide ``clk_core`` range comes from the
+register file's gated banks, whose registers stand beside their lanes
+(``runs/016``).
 
 In shift both pins take 10 ns test clocks. These need not be aligned with
 each other, because no chain crosses between the domains and the shift
@@ -262,8 +264,7 @@ hold check at the pin. Their release is counted in the clock of each
 domain, so that clock must run for the release to take effect. The
 four-state check holds both resets for 16 ``clk_core`` cycles with both
 clocks running. It found all ten control outputs known on the final top of
-``runs/015``, after the AHB slave's next state under reset was made to
-depend on the bus alone.
+``runs/016``.
 
 No order between the two resets is required, because each is defined alone
 (interface manual, Resets):
@@ -309,15 +310,15 @@ during shift. The memories are on no chain.
    * - ``scan_in[32]`` to ``[35]``, ``scan_out[32]`` to ``[35]``
      - the top's core domain
      - ``clk_core``
-     - 1,407 to 1,408
-     - ``runs/015``
+     - 1,469
+     - ``runs/016``
    * - ``scan_in[36]``, ``scan_out[36]``
      - the top's fabric domain
      - ``clk_fabric``
      - 143
-     - ``runs/015``
+     - ``runs/016``
 
-Each chain stays in one clock domain. A full load takes 1,408 shift
+Each chain stays in one clock domain. A full load takes 1,469 shift
 cycles, the length of the longest chain. ``SDFH`` stores the inverse of its
 scan input, so the data inverts at every stage, and a chain of odd length
 delivers its data inverted. The chains of the top's logic are stitched
@@ -362,7 +363,7 @@ The check shifted random data through all 41 chains (the tile's four alone,
 then the 37 of the top with the tile linked in) for their length plus 100
 cycles, compared each bit that came out, found all clock gates clocked with
 ``scan_en`` high, no change of a test control near a test clock edge and
-no reset port asserted while ``scan_en`` was high (``runs/015``). It runs on the netlists without delays, with one test clock
+no reset port asserted while ``scan_en`` was high (``runs/016``). It runs on the netlists without delays, with one test clock
 on both clock pins, and simulates one capture cycle. No constraint mode
 times capture.
 
@@ -526,7 +527,7 @@ on the outputs.
 
 ``make handoff`` compares each corrected model with the routed top at the
 points it was fitted at (``build/handoff/model_compare.tsv``). On the
-release database (``runs/015``) all 104 figures agreed within 0.05 ps with
+release database (``runs/016``) all 104 figures agreed within 0.05 ps with
 the top timed without driving cells.
 Elsewhere the models are estimates:
 
@@ -535,10 +536,10 @@ Elsewhere the models are estimates:
   compared in the run of this release.
 * All arcs were made for ideal edges at the data and clock ports. With
   the constraints' ``BUFx4_ASAP7_75t_L`` on every input, the top's own
-  timing differs from the models by -10.1 to +7.5 ps on setup and hold and
-  by -16.7 to -11.9 ps on clock-to-output at SS (-4.4 to +3.3 ps and -7.2
-  to -5.4 ps at FF), the latter through the driver of ``clk_core``
-  (``top_ps`` in the comparison, ``runs/015``).
+  timing differs from the models by -9.1 to +6.0 ps on setup and hold and
+  by -20.1 to -10.5 ps on clock-to-output at SS (-3.8 to +2.7 ps and -7.8
+  to -4.7 ps at FF), the latter through the driver of ``clk_core``
+  (``top_ps`` in the comparison, ``runs/016``).
 * The 37 ``scan_out`` outputs have no late path in functional mode and
   keep the writer's late table.
 

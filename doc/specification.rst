@@ -103,15 +103,15 @@ the top) still hold.
    * - ``lane_tile``
      - 26,000
      - 43,708 at 40 taps, 38,590 at 32 taps (``runs/001``)
-     - 42,897 (``runs/012``)
+     - 42,111 (``runs/014``)
    * - ``estimator`` own logic
      - 16,000
-     - 26,947 with the state encoding kept (``runs/013``)
-     - 36,773 (``runs/013``)
+     - 27,267 with the state encoding kept (``runs/016``)
+     - 42,130 (``runs/016``)
    * - Whole block
      - 224,000
      - 
-     - 379,949, eight tiles and the top, with 16 memories
+     - 379,018, eight tiles and the top, with 16 memories
 
 Latencies and margins
 ---------------------

@@ -162,6 +162,24 @@ routing.
      - 0
      - 0 (router), DRC and LVS pass; macro check fails
      - cells 5,263.6 um2, macros 79,101.1 um2
+   * - 016, attempt 1
+     - estimator
+     - read word in each lane's bank; detailed route, stopped before the last repair
+     - +3.3 ps
+     - not recorded
+     - -105.6 ps at FF
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 016, attempt 3
+     - estimator
+     - common registers on the lane branches, last repair with 4,729 hold buffers, whole sign-off
+     - +13.8 ps
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - 0 (router)
+     - SIGNOFF_PENDING
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
