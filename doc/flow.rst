@@ -7,7 +7,10 @@ one before and saves its own under ``build/lane_tile/``. A stage is run
 again only when the checksum of one of its inputs (scripts, constraints,
 the previous database and the make variables that it reads) has changed.
 The thread count of every tool is the make variable ``THREADS`` (4 unless
-given).
+given). The top's stages take ``TOP_THREADS`` (``THREADS`` unless given),
+so that the top can take more threads once the tile is routed. Routing and
+the last repair keep the thread count in their checksums, since the
+router's result depends on it.
 
 Stages
 ------
@@ -134,7 +137,8 @@ each occupied layer over the box of its shapes, which grew by 0.108 um with
 the tile's last wires in ``runs/015`` (sign-off's macro check failed on
 it), so ``views.tcl`` writes every obstruction over the whole outline; the
 abstracts of the tile after its tree and of the finished tile of
-``runs/014`` were then the same file. CI's top floorplan, which
+``runs/014`` were then the same file, and the top of ``runs/016``, placed
+on them, passed the macro check. CI's top floorplan, which
 needs only the outline and the pins, takes the early views from the placed
 tile with an ideal clock (``TILE_EARLY_STAGE=placed``).
 

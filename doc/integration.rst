@@ -158,7 +158,7 @@ the feed points to the tiles' M6 pins, and 0.5% in the tile, because the
 drops of the two levels add. Nothing of the 3% is left for the chip, so the
 feed points must be held at the full supply and any drop above them is the
 chip's to budget. The tile measured 0.41% on ``VSS`` (``runs/014``). The top measured
-1.70% on ``VDD`` and 1.81% on ``VSS`` (``runs/015``), within its share.
+1.70% on ``VDD`` and 1.81% on ``VSS`` (``runs/016``), within its share.
 The tile drew 23.7 mW at TT in the workload run, and the top 312.3 mW with
 the tiles counted (``runs/014``, ``runs/015``).
 
@@ -557,26 +557,22 @@ the figures of the pass. Those that concern integration:
    * - Item
      - Figure
      - Run
-   * - top setup, func, SS
-     - -29.1 ps on 5 register file read paths into ``response_rdata``,
-       TNS -53.5 ps; flat timing gives the same
-     - ``runs/015``
    * - top hold, FF, both modes
-     - -4.1 ps on 3 paths, the worst from ``cap7_word[30]`` into the
-       capture memory's write data of lane 7
-     - ``runs/015``
-   * - tile abstract
-     - the top was placed and routed with the tile's early abstract,
-       whose obstructions stop 0.108 um short of the finished tile's at
-       its north edge; the top's wires keep clear of that strip, and the
-       flow now writes both abstracts alike
-     - ``runs/015``
+     - -0.2 ps on 2 paths, from ``cap2_word[15]`` and ``cap2_word[12]``
+       into lane 2's capture registers; the chip's drivers on those inputs
+       must not be faster than ``BUFx4_ASAP7_75t_L``
+     - ``runs/016``
+   * - clock slew at TT
+     - 213.5 ps against 60 on 24 clock pins of the register file's
+       configuration banks, inside the macro; the chip's clock at the pins
+       is not affected
+     - ``runs/016``
    * - DRC of the top
      - passed on the 308 of 1,536 windows drawn
-     - ``runs/015``
+     - ``runs/016``
    * - hand-off timing models
      - agree with the routed top within 0.05 ps at their fitted points,
        but made for ideal edges at the ports, where a driver on
-       ``clk_core`` moves clock-to-output by up to 16.7 ps at SS (Timing
+       ``clk_core`` moves clock-to-output by up to 20.1 ps at SS (Timing
        models)
-     - ``make handoff`` on ``runs/015``
+     - ``make handoff`` on ``runs/016``

@@ -178,8 +178,8 @@ routing.
      - 0
      - +1.9 ps at FF
      - 0
-     - 0 (router)
-     - SIGNOFF_PENDING
+     - 0 (router), DRC and LVS pass; hold and clock slew checks fail
+     - cells 5,747.6 um2, macros 79,101.1 um2
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
