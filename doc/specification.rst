@@ -106,7 +106,7 @@ the top) still hold.
      - 42,111 (``runs/014``)
    * - ``estimator`` own logic
      - 16,000
-     - 27,267 with the state encoding kept (``runs/016``)
+     - 27,243 with the state encoding kept (``runs/016``)
      - 42,130 (``runs/016``)
    * - Whole block
      - 224,000

@@ -129,7 +129,7 @@ Stage times
 
    * - Stage
      - Time
-   * - synthesis (27,267 cells)
+   * - synthesis (27,243 cells)
      - 70 s
    * - floorplan
      - 3 s
@@ -179,7 +179,8 @@ SIGNOFF_JOBS=9`` ran the top's sign-off beside the own checks, and
    FAIL  slack        37 of 39 items passed, 2584 s
            fail hold/func/FF: -0.000202 ns (at least 0), cap2_word[15] to gen_lane[2].u_lane/u_capture/write_data[15]$_DFF_P_/D; 2 of 20167 endpoints miss, by 0.000287 ns in all
            fail hold/shift/FF: -0.000202 ns (at least 0), cap2_word[15] to gen_lane[2].u_lane/u_capture/write_data[15]$_DFF_P_/D; 2 of 14109 endpoints miss, by 0.000287 ns in all
-   SIGNOFF_VERDICT_LINE
+   FAIL  clocks       14 of 16 items passed, 4130 s
+   SIGNOFF FAIL estimator (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, antenna, faults, record
 
 The clocks check failed as well:
 
@@ -205,7 +206,10 @@ list would count it as open. No further repair was run in this pass.
 
 Setup at SS is +13.8 ps, +184.0 ps at TT and +274.5 ps at FF (``clk_core``
 and ``clk_fabric`` groups of the sign-off reports); hold is +1.6 ps at SS
-and +5.8 ps at TT. SIGNOFF_FIGURES_LINE
+and +5.8 ps at TT. Static drop is 1.70% on ``VDD`` and 1.81% on ``VSS``,
+power 313.5 mW at TT with the tiles counted, coverage 98.1% of lines and
+97.6% of branches, DRC passes on 308 of 1,536 windows and LVS passes. The
+run took about 4,800 s with 9 jobs.
 
 The tile's ``signoff run --release``, on the database of ``runs/014``, gave
 ``SIGNOFF PASS lane_tile: 28 passed``.

@@ -187,5 +187,5 @@ coverage and mutants pass at both levels. The surviving mutants are listed
 in ``signoff/pending``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``, from the
-whole runs of ``runs/014`` (``lane_tile``) and ``runs/015``
+whole runs of ``runs/014`` (``lane_tile``) and ``runs/016``
 (``estimator``).

@@ -12,7 +12,7 @@ which holds eight `fakeram7_256x32` capture memories and eight
 
 ![top after routing](runs/estimator_small.png)
 
-The top after its last repair (`runs/015`), 1,274.8 by 113.7 um, drawn from
+The top after its last repair (`runs/016`), 1,274.8 by 113.7 um, drawn from
 its GDS by `scripts/gds_picture.py` with the routing metals M2 to M7. The
 eight tiles stand in a row along the north edge above the spine of
 memories and common logic. The tile's own picture is in
@@ -22,44 +22,56 @@ memories and common logic. The tile's own picture is in
 
 The tile is signed off; the top is not.
 
-* tile (`lane_tile`): **SIGNOFF PASS**, 27 checks passed (`runs/014`).
-  Setup +3.7 ps at SS, hold +6.4 ps at FF, clock slew 17.8 ps, static drop
-  0.41%.
-* top (`estimator`): **SIGNOFF FAIL**, not signed off (`runs/015`). Setup misses by 29.1 ps at SS on 5 register file read paths and hold by 4.1 ps at FF on 3 capture-memory input paths, after the last repair's routing undid its repair; both stand open in `signoff/pending`. The macro check fails because the top was placed with the tile's early abstract, whose obstructions differ from the finished tile's by 0.108 um; the flow now writes both alike, but the top was not rebuilt with it. Static IR drop (1.70% VDD, 1.81% VSS), clock slew, four-state reset, DRC and LVS now pass.
-* own checks: `check-scan` (41 chains), `check-four-state`, `check-slice` and `check-layout` pass on the final databases; `check-flat-timing` fails on the top's own two misses, with the same figures as the top's own timing (`runs/015`).
+* tile (`lane_tile`): **SIGNOFF PASS**, 27 checks passed (`runs/014`), and
+  `signoff run --release` gave SIGNOFF PASS with 28 checks on the same
+  database in this pass (`runs/016`). Setup +3.7 ps at SS, hold +6.4 ps at
+  FF, clock slew 17.8 ps, static drop 0.41%.
+* top (`estimator`): **SIGNOFF FAIL**, not signed off (`runs/016`): 28 checks
+  passed. Slack failed on hold at FF by 0.2 ps on two capture inputs
+  (`cap2_word[15]` and `[12]` into lane 2's capture registers), and clocks
+  failed on clock slew at TT: 213.5 ps against 60 on 24 clock pins of the
+  register file's configuration banks, whose registers now stand beside
+  their lanes while their clock gates stay near the middle. Setup now
+  passes with +13.8 ps at SS after the register file's read word was
+  registered in each lane's bank, and the macro check passes on the routed
+  tile's abstract. Both misses stand in `signoff/pending`; their rows were
+  added while the run went on, so the run's verdict counts them as failed.
+* own checks: `check-scan` (41 chains), `check-four-state`,
+  `check-flat-timing`, `check-slice` and `check-layout` pass on the final
+  databases (`runs/016`).
 
 The open items, with their figures and causes, are in `signoff/pending`
 and listed under Release 1.0 below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`),
-built by the flow scripts of commit `9e1959d`. The top's timing rests on
+Figures come from the runs named in the column Run (records in `runs/`),
+built by the flow scripts of the commit named beside each. The top's timing rests on
 the tile's timing views and on the memories' typical-only views with 10%
 derates, so its figures are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: -29.1 ps at SS (5 endpoints, TNS -53.5 ps, open), +146.4 ps at TT, +240.7 ps at FF | `runs/014`, `runs/015` | `9e1959d` |
-| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: -4.1 ps at FF (3 endpoints, open), +3.0 ps at TT, +3.6 ps at SS; flat across the tile boundary: -3.8 ps at FF and -29.1 ps setup at SS (`check-flat-timing`), the top's own misses | `runs/014`, `runs/015` | `9e1959d` |
-| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/015` | `9e1959d` |
-| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run | `9e1959d` |
+| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: +13.8 ps at SS, +184.0 ps at TT, +274.5 ps at FF; flat across the tile boundary: +3.7 ps at SS (`check-flat-timing`) | `runs/014`, `runs/016` | `9e1959d`, `1c88047` |
+| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: -0.2 ps at FF (2 endpoints, open), +5.8 ps at TT, +1.6 ps at SS; flat between registers: +1.9 ps at FF | `runs/014`, `runs/016` | `9e1959d`, `1c88047` |
+| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/016` | `1c88047` |
+| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run, `runs/016` | `1c88047` |
 | Tile latency | at most 10 cycles | 6 cycles (feed register to variance register), asserted in every tile bench run on the RTL (`bench`) and on the final netlist (`gatesim`) | `runs/014` | `9e1959d` |
 | Tile size | about 26,000 cells (first estimate), at most 52,000 | 38,590 at synthesis, 42,111 placed | `runs/014` | `9e1959d` |
-| Top own size | about 16,000 cells (first estimate), at most 32,000 | 26,952 at synthesis, 36,649 placed | `runs/015` | `9e1959d` |
-| Whole block | about 224,000 placed cells (first estimate) | 373,537 placed (eight tiles and the top) | `runs/014`, `runs/015` | `9e1959d` |
+| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 42,130 placed (4,729 of them hold buffers) | `runs/016` | `1c88047` |
+| Whole block | about 224,000 placed cells (first estimate) | 379,018 placed (eight tiles and the top) | `runs/014`, `runs/016` | `1c88047` |
 | Tile utilization | 58% at the start | 58.25% at the floorplan, 63.0% finished | `runs/014` | `9e1959d` |
-| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/015` | `9e1959d` |
-| Channels between tiles | at most 10 um | 5.076 um | `runs/015` (`make check-layout`) | `9e1959d` |
-| SLVT share | at most 32% | tile 10.28%, top 19.96%, whole block 11.23% (finished) | `runs/015` (`make check-layout`) | `9e1959d` |
-| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/015` | `9e1959d` |
-| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/015` | `9e1959d` |
-| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.70% (VDD), 1.81% (VSS) | `runs/014`, `runs/015` | `9e1959d` |
-| Clock slew | 60 ps at TT | tile: 17.8 ps; top: 29.7 ps, clocks check passes | `runs/014`, `runs/015` | `9e1959d` |
-| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 312.3 mW with the tiles counted | `runs/014`, `runs/015` | `9e1959d` |
-| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/015` | `9e1959d` |
-| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/015` (`make check-slice`) | `9e1959d` |
-| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/015` | `9e1959d` |
+| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/016` | `1c88047` |
+| Channels between tiles | at most 10 um | 5.076 um | `runs/016` (`make check-layout`) | `1c88047` |
+| SLVT share | at most 32% | tile 10.28%, top 16.71%, whole block 10.99% (finished) | `runs/016` (`make check-layout`) | `1c88047` |
+| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/016` | `1c88047` |
+| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/016` | `1c88047` |
+| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.70% (VDD), 1.81% (VSS) | `runs/014`, `runs/016` | `1c88047` |
+| Clock slew | 60 ps at TT | tile: 17.8 ps; top: 213.5 ps on 24 of 6,023 clock pins of the register file's configuration banks (open) | `runs/014`, `runs/016` | `1c88047` |
+| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 313.5 mW with the tiles counted | `runs/014`, `runs/016` | `1c88047` |
+| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/016` | `1c88047` |
+| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/016` (`make check-slice`) | `1c88047` |
+| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/016` | `1c88047` |
 
 ## Building and handing off
 
@@ -92,7 +104,11 @@ thread count, which is part of their checksum: the recorded runs used
 machine, in about 6 h 50 min from the first synthesis to the end of the
 top's sign-off. It was not one uninterrupted command: `make signoff` was
 stopped twice to fix the tile's last repair and started again, and its
-last steps ran as their own targets (`runs/015`).
+last steps ran as their own targets (`runs/015`). In `runs/016` the top
+alone was built again from its synthesis on the routed tile of `runs/014`,
+with `TOP_THREADS=12` (the top's own thread count, `THREADS` by default):
+its stages from synthesis to GDS took 7,801 s in all for the last attempt
+(stage times in `runs/016`), and its sign-off about 4,800 s beside the own checks and the hand-off.
 
 `make handoff` writes the top's GDS with the tiles merged, its abstract
 LEF, both netlists with black boxes for the memories, late and early
@@ -100,29 +116,28 @@ Liberty models at SS and FF, SPEF of both levels and SDC of both modes,
 reads each back with the tool that uses it, and compares the models' port
 timing with the routed top's (`build/handoff/model_compare.tsv`). The
 integration notes (`doc/integration.rst`) explain each view and what is not
-signed off. On the release databases it took 945 s, beside the sign-off, and every
-model agreed with the routed top within 0.05 ps at its fitted points
-(`runs/015`).
+signed off. On the release databases it took 629 s (`THREADS=3`), beside
+the sign-off, and every model agreed with the routed top within 0.05 ps at
+its fitted points (`runs/016`).
 
 The project's own checks (scan shift, four-state reset, flat timing, slice,
 threshold voltage mix and floorplan) are described in `doc/checks.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the database of `runs/014` (tile) and `runs/015` (top),
-built by the flow of commit `9e1959d` from the RTL of commit `f172011`.
-Its verdicts: `lane_tile` SIGNOFF PASS (27 checks); `estimator` SIGNOFF
-FAIL, not signed off. `signoff run --release` was not run at either level
-in this pass.
+Release 1.0 is the database of `runs/014` (tile, flow of commit `9e1959d`)
+and `runs/016` (top, flow of commit `1c88047`, RTL of commit `6c299a8`).
+Its verdicts: `lane_tile` SIGNOFF PASS (27 checks), and SIGNOFF PASS under
+`signoff run --release` (28 checks, `runs/016`); `estimator` SIGNOFF FAIL,
+not signed off. `signoff run --release` was not run at the top, whose
+pending list is not empty.
 
 Open items of `signoff/pending`, one line each:
 
 * `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
-* `flat_timing`: check-flat-timing fails on the top's own setup (-29.1 ps) and hold (-3.8 ps) misses
-* `estimator:slack:setup/func/SS`: top setup -29.1 ps at SS on 5 register file read paths, after the last repair's routing
-* `estimator:slack:hold/*/*`: top hold -4.1 ps at FF on 3 capture-memory input paths, after the last repair's routing
-* `estimator:macros:lef/lane_tile`: the top was placed with the tile's early abstract, 0.108 um short of the finished tile's obstructions; fixed in the flow, not rebuilt
+* `estimator:slack:hold/*/FF`: top hold -0.2 ps at FF on 2 capture inputs of lane 2, in both modes, after the last repair's routing
+* `estimator:clocks:slew/*/TT`: top clock slew 213.5 ps at TT against 60 on 24 clock pins of the register file's configuration banks
 
 ## Layout of the repository
 
