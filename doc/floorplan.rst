@@ -256,12 +256,29 @@ The trunk is a binary tree of ``BUFx12f`` in SLVT, 3 um below the tiles'
 clock pins, with a repeater every 100 um and each branch point midway
 between the taps that it serves. Each tap feeds its tile's clock pin
 through a buffer of its own, because a bare tile pin is a heavy load, and a
-branch buffer for the lane's register trees. The common units hang on lane
-3's branch. Every clock gate has a root buffer of its own, since the tree
-builder does not balance a gated branch against a free one. After the
-register trees are built, ``BUFx4`` delay stages go first on the lanes'
-branches and then on each group and tile, until every group arrives within
-half a stage of the latest at SS.
+branch buffer for the lane's register trees. Each register and clock gate
+of the common units hangs on the branch of the nearest tile. Every clock
+gate has a root buffer of its own, since the tree builder does not balance
+a gated branch against a free one.
+
+The tree builder clusters a group's registers by count and leaves some of
+its buffers at their branch points, so a leaf can drive registers far
+apart. After the register trees are built, a leaf whose registers span
+more than 50 um is split into stretches of at most 30 um, each with a copy
+of the leaf buffer driven from the same net, and a leaf buffer more than
+10 um from the centre of its registers is moved there. A clock gate that
+the tree builder copies gets no tree below the copy, so each copy gets a
+``BUFx12`` leaf buffer for each stretch of its registers. Then ``BUFx4``
+delay stages go first on the lanes' branches and then on each group and
+tile, until every group arrives within half a stage of the latest at SS.
+
+Sign-off reads the top flat, so the mean clock arrival from which the port
+budgets count includes the tiles' own registers. A timing session that
+reads the tiles as views counts each tile's registers at its clock pin's
+arrival plus their mean latency behind it, written with each view, and
+picks its reference register as sign-off does. Every such session reads
+the constraints after the parasitics, since the reference register depends
+on the wire.
 
 ``clk_fabric`` enters beside the AHB-Lite pins and clocks only the slave
 and its synchronizers, in the middle of the spine. The two clocks are

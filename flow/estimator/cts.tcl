@@ -201,87 +201,129 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -clk_nets [join $clock_net_names]
 
-# The tree builder clusters a group's registers by count, so a leaf of a group whose registers
-# lie far apart drives them over a long wire. In the routed top of runs/013 one leaf of the
-# register file's bank 2 drove 9 clock pins spread over 130 um, and one of the common east
-# group 7 pins over 137 um; their pins saw up to 111 ps of slew at TT against 60. Such a leaf's
-# registers are split by x into stretches of at most 30 um, and each stretch after the first
-# gets a copy of the leaf buffer, driven from the same net, so that every copy stands at the
-# same depth of the tree and the balance below sees its real arrival.
-proc leaf_sinks {inst} {
+# A leaf net is one whose every load is a register's clock pin. After the tree builder, three
+# kinds of leaf drive registers far away, and in the routed top of runs/016 their clock pins saw
+# up to 213.5 ps of slew at TT against 60:
+# - a leaf buffer of a group whose registers lie far apart, since the builder clusters them by
+#   count (in runs/013 one of bank 2 drove 9 pins over 130 um);
+# - a buffer that the builder's own repair of its nets puts on a leaf and leaves at the branch
+#   point (in runs/016 one of bank 7 stood 118 um from its 4 registers);
+# - a copy of a clock gate whose registers lie far apart, which the builder makes without a tree
+#   below it (in runs/016 one drove 20 pins over 132 um from its ICGx1).
+# A leaf whose registers span more than 50 um is split by x into stretches of at most 30 um. A
+# buffer keeps the first stretch, and each later one gets a copy of it, driven from the same net,
+# so that every copy stands at the same depth of the tree. A gate copy, or a gate whose registers
+# span that far, gets a BUFx12 leaf buffer for each stretch.
+proc register_clock_pin {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDFH* $master] || [string match DFF* $master])}]
+}
+
+proc leaf_sinks {net} {
   set sinks {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {$iterm eq [$inst findITerm Y]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![register_clock_pin $iterm]} {
       return {}
     }
     lappend sinks $iterm
   }
   return $sinks
 }
-set split 0
-set copies 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set sinks [leaf_sinks $inst]
-  if {[llength $sinks] < 2} continue
+
+proc leaf_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm Y]
+  } elseif {[string match ICG* $master]} {
+    return [$inst findITerm GCLK]
+  }
+  return NULL
+}
+
+proc stretches {sinks} {
   set placed {}
   foreach iterm $sinks {
     lappend placed [list {*}[centre [[$iterm getInst] getBBox]] $iterm]
   }
   set placed [lsort -integer -index 0 $placed]
-  set xs [lmap sink $placed {lindex $sink 0}]
-  set ys [lmap sink $placed {lindex $sink 1}]
-  set span [expr {[lindex $xs end] - [lindex $xs 0] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= 50 * $dbu} continue
   set stretches {}
   set stretch {}
   foreach sink $placed {
-    if {[llength $stretch] && [lindex $sink 0] - [lindex $stretch 0 0] > 30 * $dbu} {
+    if {[llength $stretch] && [lindex $sink 0] - [lindex $stretch 0 0] > 30 * $::dbu} {
       lappend stretches $stretch
       set stretch {}
     }
     lappend stretch $sink
   }
   lappend stretches $stretch
+  return $stretches
+}
+
+proc stretch_centre {stretch} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $stretch {lindex $sink 0}]] / double([llength $stretch]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $stretch {lindex $sink 1}]] / double([llength $stretch]))}]
+  return [list $x $y]
+}
+
+set split 0
+set copies 0
+set gate_leaves 0
+foreach inst [$block getInsts] {
+  set output [leaf_output $inst]
+  if {$output eq "NULL"} continue
+  set sinks [leaf_sinks [$output getNet]]
+  if {![llength $sinks]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  if {$span <= 50 * $dbu && !($gate && [string match clone* [$inst getName]])} continue
+  set parts [stretches $sinks]
   incr split
-  set count 0
-  foreach stretch [lrange $stretches 1 end] {
-    incr count
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $stretch {lindex $sink 0}]] / double([llength $stretch]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $stretch {lindex $sink 1}]] / double([llength $stretch]))}]
-    add_buffer [$inst getName]_split$count [[$inst getMaster] getName] [[$inst findITerm A] getNet] \
-      [lmap sink $stretch {lindex $sink 2}] [list $x $y]
-    incr copies
+  if {$gate} {
+    set count 0
+    foreach stretch $parts {
+      incr count
+      add_buffer clock_leaf_[regsub -all {\W+} [$inst getName] _]_$count BUFx12_ASAP7_75t_L [$output getNet] \
+        [lmap sink $stretch {lindex $sink 2}] [stretch_centre $stretch]
+      incr gate_leaves
+    }
+  } else {
+    set count 0
+    foreach stretch [lrange $parts 1 end] {
+      incr count
+      add_buffer [$inst getName]_split$count [[$inst getMaster] getName] [[$inst findITerm A] getNet] \
+        [lmap sink $stretch {lindex $sink 2}] [stretch_centre $stretch]
+      incr copies
+    }
   }
 }
-puts "spread leaves split: $split, with $copies copies of their buffers"
+puts "spread leaves split: $split, with $copies copies of their buffers and $gate_leaves leaf buffers behind gates"
 
-# The tree builder can leave a leaf buffer at its branch point, away from its registers. In
-# one register file bank that put 35 um of wire between a buffer and 16 clock pins, which then
-# saw 79 ps of slew at TT against 60. A leaf buffer more than 10 um from the centre of its
-# registers is moved to that centre, so the long wire is its input's single load instead.
+# A leaf buffer can stand at its branch point, away from its registers. In one register file
+# bank that put 35 um of wire between a buffer and 16 clock pins, which then saw 79 ps of slew at
+# TT against 60. A leaf buffer more than 10 um from the centre of its registers is moved to that
+# centre, so that the long wire is its input's single load instead.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set sinks [leaf_sinks [[$inst findITerm Y] getNet]]
+  if {![llength $sinks]} continue
   set sum_x 0.0
   set sum_y 0.0
-  set sinks 0
-  set leaf 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {$iterm eq [$inst findITerm Y]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-      break
-    }
+  foreach iterm $sinks {
     lassign [centre [[$iterm getInst] getBBox]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    incr sinks
   }
-  if {!$leaf || !$sinks} continue
-  set x [expr {$sum_x / $sinks}]
-  set y [expr {$sum_y / $sinks}]
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
   lassign [centre [$inst getBBox]] buffer_x buffer_y
   if {abs($x - $buffer_x) + abs($y - $buffer_y) > 10 * $dbu} {
     $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y - [[$inst getMaster] getHeight] / 2)}]
@@ -436,7 +478,9 @@ foreach corner {SS FF} {
 adopt_new_cells
 detailed_placement -max_displacement {200 100}
 
-# port delays follow the built tree from here on
+# Port delays follow the built tree from here on. The constraints are read once the tree's wire
+# is estimated, as in the last repair.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/estimator_func.sdc
 set_propagated_clock [all_clocks]

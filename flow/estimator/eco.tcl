@@ -7,10 +7,10 @@ tool_threads
 read_db build/estimator/routed.odb
 
 # slow and fast corners, each timed with the extracted parasitics
+# The constraints are read once the parasitics are in: their port budgets count from the register
+# nearest the mean clock arrival, which sign-off takes on the extracted layout. Read before them,
+# the reference of the top of runs/016 was a register 4 ps earlier at FF.
 read_top_corners
-set ::clock_tree_built 1
-read_sdc constraints/estimator_func.sdc
-set_propagated_clock [all_clocks]
 set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -22,6 +22,9 @@ write_spef $spef
 read_spef -corner SS $spef
 read_spef -corner FF $spef
 file delete $spef
+set ::clock_tree_built 1
+read_sdc constraints/estimator_func.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -36,29 +39,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
-
-# The tree builder copies a clock gate whose registers lie far apart and moves the copy to the far
-# group, but builds no tree below it: in runs/016 a copy drove 19 clock pins with its own ICGx1.
-# Each copy gets a leaf buffer beside it.
-set block [ord::get_db_block]
-foreach gate [$block getInsts] {
-  if {![string match clone* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
-  set net [[$gate findITerm GCLK] getNet]
-  set name clock_leaf_[regsub -all {\W+} [$gate getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[$gate getLocation]
-  $buffer setPlacementStatus PLACED
-  puts "leaf buffer $name behind [$gate getName]: [llength $sinks] clock pins"
-}
 
 # Repair works on the extracted parasitics, and nets that it changes get the placement
 # estimate. The margins cover part of the difference once every net is routed again: in

@@ -5,11 +5,14 @@ tool_threads
 read_db build/estimator/cts.odb
 
 # slow and fast corners, both loaded for repair after global routing
+# The constraints are read once the wire is estimated, as in the last repair.
 read_top_corners
+set_asap7_rc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/estimator_func.sdc
 set_propagated_clock [all_clocks]
-set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set reports build/estimator/reports
 file mkdir $reports

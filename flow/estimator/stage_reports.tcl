@@ -10,12 +10,10 @@ read_asap7_liberty $corner
 read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 read_liberty [tile_lib $corner]
-set ::clock_tree_built 1
-read_sdc constraints/estimator_func.sdc
-set_propagated_clock [all_clocks]
 set_asap7_rc
 
-# placement estimate after the tree, extraction once routed
+# placement estimate after the tree, extraction once routed; the constraints are read once the
+# wire is in, as in the last repair
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -27,6 +25,13 @@ if {$stage eq "cts"} {
   write_spef $spef
   read_spef $spef
   file delete $spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/estimator_func.sdc
+set_propagated_clock [all_clocks]
+if {$stage eq "cts"} {
+  # the clock nets take the clock wire once the clocks are known
+  estimate_parasitics -placement
 }
 
 set reports build/estimator/reports
