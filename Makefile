@@ -115,13 +115,13 @@ export VIEW_SPEF := $(filter %.spef,$(TILE_VIEW_INPUTS))
 $(TILE)/views.sum: $(TILE_VIEW_INPUTS) flow/lane_tile/views.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
 	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT))
 
-$(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib $(TILE)/views/lane_tile_ss_clock.tcl &: $(TILE)/views.sum
+$(TILE)/views/lane_tile.lef $(TILE)/views/lane_tile_ss.lib &: $(TILE)/views.sum
 	$(call stage,views_ss,VIEW_CORNER=SS $(OPENROAD) flow/lane_tile/views.tcl)
 
-$(TILE)/views/lane_tile_ff.lib $(TILE)/views/lane_tile_ff_clock.tcl &: $(TILE)/views.sum
+$(TILE)/views/lane_tile_ff.lib: $(TILE)/views.sum
 	$(call stage,views_ff,VIEW_CORNER=FF $(OPENROAD) flow/lane_tile/views.tcl)
 
-$(TILE)/views/lane_tile_tt.lib $(TILE)/views/lane_tile_tt_clock.tcl &: $(TILE)/views.sum
+$(TILE)/views/lane_tile_tt.lib: $(TILE)/views.sum
 	$(call stage,views_tt,VIEW_CORNER=TT $(OPENROAD) flow/lane_tile/views.tcl)
 
 # Early views for the top's placement, tree and routing, from the tile after its tree
@@ -141,10 +141,10 @@ tile-early-views: $(TILE_EARLY)/lane_tile.lef $(TILE_EARLY)/lane_tile_ss.lib $(T
 $(TILE)/early_views.sum: $(TILE)/$(TILE_EARLY_STAGE).odb flow/lane_tile/views.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
 	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(TILE_EARLY_STAGE))
 
-$(TILE_EARLY)/lane_tile.lef $(TILE_EARLY)/lane_tile_ss.lib $(TILE_EARLY)/lane_tile_ss_clock.tcl &: $(TILE)/early_views.sum
+$(TILE_EARLY)/lane_tile.lef $(TILE_EARLY)/lane_tile_ss.lib &: $(TILE)/early_views.sum
 	$(call stage,early_views_ss,VIEW_CORNER=SS $(TILE_EARLY_ENV) $(OPENROAD) flow/lane_tile/views.tcl)
 
-$(TILE_EARLY)/lane_tile_ff.lib $(TILE_EARLY)/lane_tile_ff_clock.tcl &: $(TILE)/early_views.sum
+$(TILE_EARLY)/lane_tile_ff.lib: $(TILE)/early_views.sum
 	$(call stage,early_views_ff,VIEW_CORNER=FF $(TILE_EARLY_ENV) $(OPENROAD) flow/lane_tile/views.tcl)
 
 # clock tree and timing repair

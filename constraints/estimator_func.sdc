@@ -24,12 +24,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
-# Sign-off reads the top flat, and its mean arrival counts the tiles' registers. Where the tiles
-# are timing views, flat_mean_reference of the flow (flow/common/tile_clock.tcl) counts them at
-# their clock pins, so that the top's own timing takes the same reference.
-if {[llength [get_lib_cells -quiet */lane_tile]]} {
-  set core_arrival [flat_mean_reference clk_core]
-}
 set fabric_arrival [at_mean_arrival clk_fabric]
 
 # capture buses, from the lane DSPs beside the south edge

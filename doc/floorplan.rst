@@ -272,13 +272,9 @@ the tree builder copies gets no tree below the copy, so each copy gets a
 delay stages go first on the lanes' branches and then on each group and
 tile, until every group arrives within half a stage of the latest at SS.
 
-Sign-off reads the top flat, so the mean clock arrival from which the port
-budgets count includes the tiles' own registers. A timing session that
-reads the tiles as views counts each tile's registers at its clock pin's
-arrival plus their mean latency behind it, written with each view, and
-picks its reference register as sign-off does. Every such session reads
-the constraints after the parasitics, since the reference register depends
-on the wire.
+The port budgets count from the register nearest the mean clock arrival,
+which depends on the wire. Every timing session of the flow therefore reads
+the constraints after the parasitics, in the order that sign-off reads them.
 
 ``clk_fabric`` enters beside the AHB-Lite pins and clocks only the slave
 and its synchronizers, in the middle of the spine. The two clocks are

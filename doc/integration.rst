@@ -97,7 +97,7 @@ finished top with the manual, and found them as written on all three edges
 
 The port budgets, the driving cell and the output load are those of the
 specification (Timing budgets). They count from the mean clock arrival at
-every register of the macro, as explained under Clocks.
+the top's registers, as explained under Clocks.
 
 Power
 -----
@@ -190,8 +190,8 @@ Each input, the clock pins included, is timed as driven by
 the uncertainty with which the top was timed, 27 ps for setup and 8 ps for
 hold.
 
-The port budgets count from the mean clock arrival at every register of
-the macro, the tiles' own included, not from the clock pin. The lane DSPs' registers must therefore be clocked
+The port budgets count from the mean clock arrival at the top's registers,
+not from the clock pin. The lane DSPs' registers must therefore be clocked
 together with the macro's registers. The chip's tree reaches the
 ``clk_core`` pin earlier than the DSPs' registers by the macro's insertion
 delay, and the ``clk_fabric`` pin earlier than the fabric bridge's registers

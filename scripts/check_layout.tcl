@@ -1,5 +1,4 @@
 source flow/common/asap7.tcl
-source flow/common/tile_clock.tcl
 tool_threads
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)

@@ -136,8 +136,7 @@ CHECK_LAYOUT = CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_DB=$(3) CHECK_SPEF=$(4) 
   $(CHECK_OPENROAD) scripts/check_layout.tcl
 
 check-layout: $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(CHECKS)/lane_tile.spef $(CHECKS)/estimator.spef \
-  $(CHECK_TILE_LIB_SS) $(CHECK_TILE_LIB_FF) $(CHECK_TILE_LIB_SS:.lib=_clock.tcl) $(CHECK_TILE_LIB_FF:.lib=_clock.tcl) \
-  flow/common/tile_clock.tcl doc/pin_order.rst
+  $(CHECK_TILE_LIB_SS) $(CHECK_TILE_LIB_FF) doc/pin_order.rst
 	@mkdir -p $(CHECKS)/layout
 	@start=$$SECONDS; status=0; \
 	for run in lane_tile:SS lane_tile:FF estimator:SS estimator:FF; do \

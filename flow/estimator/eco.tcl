@@ -7,9 +7,10 @@ tool_threads
 read_db build/estimator/routed.odb
 
 # slow and fast corners, each timed with the extracted parasitics
-# The constraints are read once the parasitics are in: their port budgets count from the register
-# nearest the mean clock arrival, which sign-off takes on the extracted layout. Read before them,
-# the reference of the top of runs/016 was a register 4 ps earlier at FF.
+# The constraints are read once the parasitics are in, as sign-off reads them, because their port
+# budgets count from the register nearest the mean clock arrival. Read before them, the top of
+# runs/016 took a reference clocked 8.4 ps later at FF than sign-off's, and a capture input that
+# passed hold by 8.3 ps here failed by 0.2 ps there.
 read_top_corners
 set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)

@@ -14,10 +14,8 @@ TOP_EARLY_LIB_FF := $(TILE_EARLY)/lane_tile_ff.lib
 TOP_TILE_LIB := build/lane_tile/views/lane_tile_ss.lib
 TOP_TILE_LIB_FF := build/lane_tile/views/lane_tile_ff.lib
 TOP_COMMON := flow/common/asap7.tcl
-TOP_EARLY_COMMON := $(TOP_COMMON) flow/estimator/stage_procs.tcl flow/common/tile_clock.tcl constraints/estimator_func.sdc \
-  $(TOP_EARLY_LIB) $(TOP_EARLY_LIB_FF) $(TOP_EARLY_LIB:.lib=_clock.tcl) $(TOP_EARLY_LIB_FF:.lib=_clock.tcl)
-TOP_STAGE_COMMON := $(TOP_COMMON) flow/estimator/stage_procs.tcl flow/common/tile_clock.tcl constraints/estimator_func.sdc \
-  $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF) $(TOP_TILE_LIB:.lib=_clock.tcl) $(TOP_TILE_LIB_FF:.lib=_clock.tcl)
+TOP_EARLY_COMMON := $(TOP_COMMON) flow/estimator/stage_procs.tcl constraints/estimator_func.sdc $(TOP_EARLY_LIB) $(TOP_EARLY_LIB_FF)
+TOP_STAGE_COMMON := $(TOP_COMMON) flow/estimator/stage_procs.tcl constraints/estimator_func.sdc $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF)
 TOP_EARLY_ENV := TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_EARLY_LIB) TILE_LIB_FF=$(TOP_EARLY_LIB_FF) TILE_VIEW_STAGE=$(TILE_EARLY_STAGE)
 TOP_ENV := TILE_LEF=$(TOP_TILE_FINAL_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_FF=$(TOP_TILE_LIB_FF) TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
 
@@ -89,7 +87,7 @@ $(TOP)/pdn.odb $(TOP)/power_sources.toml &: $(TOP)/pdn.sum
 
 # placement with the macros fixed, chains stitched after global placement
 $(TOP)/placed.sum: $(TOP)/pdn.odb FORCE
-	$(call top_checksum,$(TOP)/pdn.odb $(TOP_EARLY_LIB) flow/estimator/place.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/tile_clock.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+	$(call top_checksum,$(TOP)/pdn.odb $(TOP_EARLY_LIB) flow/estimator/place.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
 
 $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call top_stage,place,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/place.tcl)

@@ -1,5 +1,4 @@
 source flow/common/asap7.tcl
-source flow/common/tile_clock.tcl
 source flow/common/scan_stitch.tcl
 tool_threads
 read_db build/estimator/pdn.odb

@@ -1,4 +1,3 @@
-source flow/common/tile_clock.tcl
 # slow and fast corners in one session, with the memories' typical view at both
 proc read_top_corners {} {
   global platform_dir vt_flavors

@@ -95,9 +95,9 @@ $(HANDOFF_OUT)/work/estimator_wrapper.v: $(HANDOFF_TOP)/final.v flow/handoff/wra
 HANDOFF_OTHER_LOAD := 30
 
 $(HANDOFF_OUT)/estimator_ss.lib $(HANDOFF_OUT)/estimator_ff.lib: $(HANDOFF_OUT)/estimator_%.lib: \
-  $(HANDOFF_TOP_FILES) $(HANDOFF_TILE)/views/lane_tile_%.lib $(HANDOFF_TILE)/views/lane_tile_%_clock.tcl $(HANDOFF_MEMORY_LIBS) \
+  $(HANDOFF_TOP_FILES) $(HANDOFF_TILE)/views/lane_tile_%.lib $(HANDOFF_MEMORY_LIBS) \
   $(HANDOFF_OUT)/work/estimator_wrapper.v constraints/estimator_func.sdc $(HANDOFF_OUT)/estimator_func.sdc \
-  flow/common/asap7.tcl flow/common/tile_clock.tcl flow/handoff/model.tcl flow/handoff/model_arcs.tcl flow/handoff/model_correct.py \
+  flow/common/asap7.tcl flow/handoff/model.tcl flow/handoff/model_arcs.tcl flow/handoff/model_correct.py \
   flow/handoff/model_read.tcl flow/handoff/port_timing.tcl flow/handoff/sta_corner.tcl
 	$(call handoff_stage,model_$*,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(OPENROAD) flow/handoff/model.tcl)
 	$(call handoff_stage,model_arcs_$*,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff/model_arcs.tcl)
@@ -115,15 +115,15 @@ $(HANDOFF_OUT)/estimator_ss_early.lib $(HANDOFF_OUT)/estimator_ff_early.lib: $(H
 
 # constraints with every value resolved at SS, read back on the final netlist and its parasitics
 $(HANDOFF_OUT)/estimator_func.sdc $(HANDOFF_OUT)/estimator_shift.sdc: $(HANDOFF_OUT)/estimator_%.sdc: \
-  $(HANDOFF_TOP_FILES) $(HANDOFF_TILE)/views/lane_tile_ss.lib $(HANDOFF_TILE)/views/lane_tile_ss_clock.tcl $(HANDOFF_MEMORY_LIBS) constraints/estimator_%.sdc \
-  flow/common/asap7.tcl flow/common/tile_clock.tcl flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl flow/handoff/sta_corner.tcl
+  $(HANDOFF_TOP_FILES) $(HANDOFF_TILE)/views/lane_tile_ss.lib $(HANDOFF_MEMORY_LIBS) constraints/estimator_%.sdc \
+  flow/common/asap7.tcl flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl flow/handoff/sta_corner.tcl
 	$(call handoff_stage,sdc_$*,HANDOFF_MODE=$* $(HANDOFF_ENV) $(OPENROAD) flow/handoff/sdc.tcl)
 	$(call handoff_read_back,sdc_read_$*,HANDOFF_MODE=$* $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff/sdc_read.tcl,$* constraints read back)
 
 # each model's port timing beside the routed top's own
 $(HANDOFF_OUT)/work/model_compare_ss.tsv $(HANDOFF_OUT)/work/model_compare_ff.tsv: $(HANDOFF_OUT)/work/model_compare_%.tsv: \
   $(HANDOFF_OUT)/estimator_%.lib $(HANDOFF_OUT)/estimator_%_early.lib $(HANDOFF_OUT)/estimator_func.sdc $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef \
-  $(HANDOFF_TILE)/views/lane_tile_%.lib $(HANDOFF_TILE)/views/lane_tile_%_clock.tcl flow/common/tile_clock.tcl flow/handoff/compare.tcl flow/handoff/port_timing.tcl flow/handoff/sta_corner.tcl
+  $(HANDOFF_TILE)/views/lane_tile_%.lib flow/handoff/compare.tcl flow/handoff/port_timing.tcl flow/handoff/sta_corner.tcl
 	$(call handoff_read_back,compare_$*,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(HANDOFF_STA) flow/handoff/compare.tcl,$* comparison written)
 
 $(HANDOFF_OUT)/model_compare.tsv: $(HANDOFF_OUT)/work/model_compare_ss.tsv $(HANDOFF_OUT)/work/model_compare_ff.tsv

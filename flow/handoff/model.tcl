@@ -1,5 +1,4 @@
 source flow/common/asap7.tcl
-source flow/common/tile_clock.tcl
 tool_threads
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set name estimator_[string tolower $corner]

@@ -1,5 +1,4 @@
 source flow/handoff/sta_corner.tcl
-source flow/common/tile_clock.tcl
 source flow/handoff/port_timing.tcl
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set lower [string tolower $corner]

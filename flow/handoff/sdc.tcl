@@ -1,5 +1,4 @@
 source flow/common/asap7.tcl
-source flow/common/tile_clock.tcl
 tool_threads
 set mode $::env(HANDOFF_MODE)
 read_db $::env(HANDOFF_TOP_DIR)/final.odb
