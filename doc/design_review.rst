@@ -215,9 +215,11 @@ covered the cases below. No case failed.
      - Access time against the 16 core cycles of the specification.
      - minor
      - 11 cycles from the request at the core's port to the acknowledge,
-       against 10 before. No test holds the 16-cycle bound: the testbench
-       gives up only after 200 fabric cycles.
-     - not covered
+       against 10 before. The top testbench now places the core's request
+       and acknowledge from the bus and the clock edges and fails any access
+       over 16 core cycles (``+access_bound``). Its figure can read up to
+       2 cycles high, and reads 10 to 12 in every test.
+     - every test of the top testbench, on the RTL and the final netlist
    * - W3
      - The read words still cross the die, from each lane's bank through the
        eight-way OR to the response register, now in one direction.

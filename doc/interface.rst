@@ -485,7 +485,8 @@ domain, one at a time, by a four-phase request and acknowledge:
 1. The fabric side loads the held request (address, write flag, write
    data) and raises the request, only while it sees the acknowledge low.
 2. The core takes a request only on a rising edge of its synchronized copy.
-   It performs the access within 16 cycles, loads the held read data and the
+   It performs the access within 16 core cycles of the request at its port,
+   the request synchronizer included, loads the held read data and the
    error flag, and raises the acknowledge.
 3. The fabric side sees the acknowledge, completes the transfer with OKAY or
    ERROR as the core decided, and lowers the request.

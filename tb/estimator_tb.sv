@@ -292,6 +292,97 @@ module estimator_tb;
   int transfer_start = 0;
   bit trace_bus = 0;
 
+  // core access time
+  int access_bound = 16;
+  real core_edges [$];
+  real fabric_edges [$];
+  bit access_open = 0;
+  bit access_void = 0;
+  real access_address_edge = 0.0;
+  real request_fall = -1.0;
+  int access_count = 0;
+  int access_least = 0;
+  int access_most = 0;
+
+  always @(posedge clk_core) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 256)
+      void'(core_edges.pop_front());
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_edges.push_back($realtime);
+    if (fabric_edges.size() > 128)
+      void'(fabric_edges.pop_front());
+  end
+
+  always @(negedge rst_core_n)
+    access_void = 1;
+
+  // the nth edge after a time, or -1 once the list no longer reaches back to it
+  function automatic real edge_after(input real edges [$], input real from, input int n);
+    if (from < 0.0 || edges.size() == 0 || edges[0] > from)
+      return -1.0;
+    foreach (edges[i])
+      if (edges[i] > from) begin
+        n--;
+        if (n == 0)
+          return edges[i];
+      end
+    return -1.0;
+  endfunction
+
+  function automatic int core_edges_within(input real from, input real to);
+    int count;
+    count = 0;
+    foreach (core_edges[i])
+      if (core_edges[i] > from && core_edges[i] < to)
+        count++;
+    return count;
+  endfunction
+
+  task automatic start_access();
+    access_open = 1;
+    access_void = !rst_core_n;
+    access_address_edge = fabric_edges[$];
+  endtask
+
+  // The bus shows the core's request and acknowledge only through the slave, so both are placed
+  // from the clock edges. The request rises one fabric cycle after the address phase, or three
+  // fabric cycles after the previous acknowledge falls if later, which is three core cycles after
+  // the previous request falls. Behind its synchronizer the acknowledge's rise is known only to
+  // within a fabric cycle, so the bound is held on the latest core edge that fits.
+  task automatic end_access(input bit answered);
+    real launch;
+    real handshake_idle;
+    real acknowledge_seen;
+    int least;
+    int most;
+    if (!access_open)
+      return;
+    access_open = 0;
+    if (!answered || access_void || !rst_core_n) begin
+      request_fall = -1.0;
+      return;
+    end
+    launch = edge_after(fabric_edges, access_address_edge, 1);
+    handshake_idle = edge_after(fabric_edges, edge_after(core_edges, request_fall, 3), 3);
+    if (handshake_idle > launch)
+      launch = handshake_idle;
+    acknowledge_seen = fabric_edges[fabric_edges.size() - 3];
+    most = core_edges_within(launch, acknowledge_seen);
+    least = core_edges_within(launch, fabric_edges[fabric_edges.size() - 4]) + 1;
+    request_fall = fabric_edges[$];
+    access_count++;
+    if (least > access_least)
+      access_least = least;
+    if (most > access_most)
+      access_most = most;
+    if (most > access_bound)
+      fail($sformatf("%s takes up to %0d core cycles from request to acknowledge, bound %0d", describe(current),
+                     most, access_bound));
+  endtask
+
   function automatic string describe(input request_t request);
     return $sformatf("%s of %h", request.write ? "write" : "read", request.address);
   endfunction
@@ -381,6 +472,7 @@ module estimator_tb;
       // the fabric reset ends every transfer
       if (bus_state != BUS_IDLE)
         finish_transfer(1, '0, 1);
+      end_access(0);
       bus_state <= BUS_IDLE;
       hready_low <= 1'b0;
       drive_idle_bus();
@@ -402,6 +494,8 @@ module estimator_tb;
           hready_low <= 1'b0;
           if (data_cycles == 1 && current.write)
             ahb_hwdata <= current.wdata;
+          if (data_cycles == 1 && current.kind == KIND_TRANSFER && readyout === 1'b0 && response === 1'b0)
+            start_access();
           if (current.kind != KIND_TRANSFER) begin
             // not a transfer: the slave stays idle
             if (readyout !== 1'b1 || response !== 1'b0 || rdata !== '0)
@@ -414,20 +508,24 @@ module estimator_tb;
               fail($sformatf("hrdata %h while %s waits", rdata, describe(current)));
             if (data_cycles > 200) begin
               fail($sformatf("%s never completes", describe(current)));
+              end_access(0);
               finish_transfer(1, '0, 1);
               done = 1;
             end
           end else if (readyout === 1'b0 && response === 1'b1) begin
             if (rdata !== '0)
               fail($sformatf("hrdata %h in the first ERROR cycle", rdata));
+            end_access(1);
             bus_state <= BUS_ERROR;
           end else if (readyout === 1'b1 && response === 1'b0) begin
             if (current.write && rdata !== '0)
               fail($sformatf("hrdata %h at the end of a write", rdata));
+            end_access(1);
             finish_transfer(0, current.write ? '0 : rdata, 0);
             done = 1;
           end else begin
             fail($sformatf("hreadyout %b hresp %b in %s", readyout, response, describe(current)));
+            end_access(0);
             finish_transfer(1, '0, 0);
             done = 1;
           end
@@ -1110,6 +1208,7 @@ module estimator_tb;
   initial begin
     int released;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("access_bound=%d", access_bound));
     trace_bus = $test$plusargs("trace_bus");
     $readmemh($sformatf("tests/cases/estimator_%s.hex", test_name), vectors);
 
@@ -1139,6 +1238,10 @@ module estimator_tb;
 
     fabric_cycles(20);
     $display("%0d core cycles, %0d transfers", core_cycle, issued);
+    if (access_count == 0)
+      fail("no core access measured");
+    $display("%0d core accesses, the longest %0d to %0d core cycles from request to acknowledge", access_count,
+             access_least, access_most);
     if (errors == 0)
       $display("BENCH PASS");
     else
