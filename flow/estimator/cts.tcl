@@ -201,6 +201,24 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -clk_nets [join $clock_net_names]
 
+# The tree builder names a gate's copy and its nets after the gate, with the hierarchy's slashes
+# unescaped in a top-level name. A SPEF reader then takes them for a path through instances that
+# don't exist: 22 unread lines in the layout check of runs/016, and in runs/017 every session that
+# read back its own extraction left the copy's net of bank 0 unannotated, which hid 31 ps of
+# setup. They are renamed as soon as the tree is built.
+set copies 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![string match clone* $name] || [string first / $name] < 0} continue
+  set new [regsub -all {[^A-Za-z0-9_]+} $name _]
+  if {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
+    error "cannot rename $name: $new is taken"
+  }
+  $object rename $new
+  incr copies
+}
+puts "gate copies and their nets renamed: $copies"
+
 # A leaf net is one whose every load is a register's clock pin. After the tree builder, three
 # kinds of leaf drive registers far away, and in the routed top of runs/016 their clock pins saw
 # up to 213.5 ps of slew at TT against 60:
@@ -287,11 +305,18 @@ foreach inst [$block getInsts] {
   set parts [stretches $sinks]
   incr split
   if {$gate} {
+    # an ICGx1 driving the stretches' wire took 174.5 ps at SS in runs/017, so a buffer beside the
+    # gate drives them
+    set name clock_leaf_[regsub -all {\W+} [$inst getName] _]
+    set net [$output getNet]
+    if {[llength $parts] > 1} {
+      set root [add_buffer ${name}_root BUFx12_ASAP7_75t_L $net {} [$inst getLocation]]
+      set net [[$root findITerm Y] getNet]
+    }
     set count 0
     foreach stretch $parts {
       incr count
-      add_buffer clock_leaf_[regsub -all {\W+} [$inst getName] _]_$count BUFx12_ASAP7_75t_L [$output getNet] \
-        [lmap sink $stretch {lindex $sink 2}] [stretch_centre $stretch]
+      add_buffer ${name}_$count BUFx12_ASAP7_75t_L $net [lmap sink $stretch {lindex $sink 2}] [stretch_centre $stretch]
       incr gate_leaves
     }
   } else {

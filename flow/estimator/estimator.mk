@@ -46,11 +46,16 @@ define top_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage whose parasitics name an object that the reader cannot find fails, since that net is
+# then timed without its wire.
 define top_stage
 	@mkdir -p $(TOP)/logs
 	@echo "== estimator $(1)"
 	@start=$$(date +%s); \
 	$(2) 2>&1 | tee $(TOP)/logs/$(1).log > /dev/null || { tail -40 $(TOP)/logs/$(1).log; exit 1; }; \
+	if grep -q -E '\[WARNING STA-16(48|50|52)\]' $(TOP)/logs/$(1).log; then \
+	  grep -m 3 -E '\[WARNING STA-16(48|50|52)\]' $(TOP)/logs/$(1).log; \
+	  echo "FAIL: $(1) left parasitics unread"; exit 1; fi; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/stage_times.log
 endef
 

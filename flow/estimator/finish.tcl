@@ -22,22 +22,6 @@ foreach net [$block getNets] {
 }
 puts "nets renamed: $renamed"
 
-# The tree builder names a gate's copy and its nets after the gate, with the hierarchy's slashes
-# unescaped in a top-level name. A SPEF reader then takes them for a path through instances that
-# don't exist (22 unread lines in the layout check of runs/016), so they are renamed.
-set copies 0
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {![string match clone* $name] || [string first / $name] < 0} continue
-  set new [regsub -all {[^A-Za-z0-9_]+} $name _]
-  if {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
-    error "cannot rename $name: $new is taken"
-  }
-  $object rename $new
-  incr copies
-}
-puts "gate copies and their nets renamed: $copies"
-
 # the removed cells' sites
 set fillers {}
 foreach vt $vt_flavors {
