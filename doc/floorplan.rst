@@ -268,7 +268,10 @@ more than 50 um is split into stretches of at most 30 um, each with a copy
 of the leaf buffer driven from the same net, and a leaf buffer more than
 10 um from the centre of its registers is moved there. A clock gate that
 the tree builder copies gets no tree below the copy, so each copy gets a
-``BUFx12`` leaf buffer for each stretch of its registers. Then ``BUFx4``
+``BUFx12`` leaf buffer for each stretch of its registers, driven through a
+``BUFx12`` beside the copy when there is more than one. The copies and
+their nets are renamed without the gate's hierarchy at once, since a
+parasitics reader cannot find them by that name. Then ``BUFx4``
 delay stages go first on the lanes' branches and then on each group and
 tile, until every group arrives within half a stage of the latest at SS.
 

@@ -180,6 +180,15 @@ routing.
      - 0
      - 0 (router), DRC and LVS pass; hold and clock slew checks fail
      - cells 5,747.6 um2, macros 79,101.1 um2
+   * - 017
+     - estimator
+     - every spread clock leaf split at the tree, constraints read after the parasitics, last repair with 5,687 hold buffers, whole sign-off
+     - +0.5 ps (own, one net unread); -31.2 ps flat
+     - 0
+     - -22.2 ps at FF
+     - 0
+     - 0 (router), DRC and LVS pass; slack fails, clock slew passes
+     - cells 5,827.2 um2, macros 79,101.1 um2
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
@@ -187,5 +196,5 @@ coverage and mutants pass at both levels. The surviving mutants are listed
 in ``signoff/pending``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``, from the
-whole runs of ``runs/014`` (``lane_tile``) and ``runs/016``
+whole runs of ``runs/014`` (``lane_tile``) and ``runs/017``
 (``estimator``).

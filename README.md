@@ -12,7 +12,7 @@ which holds eight `fakeram7_256x32` capture memories and eight
 
 ![top after routing](runs/estimator_small.png)
 
-The top after its last repair (`runs/016`), 1,274.8 by 113.7 um, drawn from
+The top after its last repair (`runs/017`), 1,274.8 by 113.7 um, drawn from
 its GDS by `scripts/gds_picture.py` with the routing metals M2 to M7. The
 eight tiles stand in a row along the north edge above the spine of
 memories and common logic. The tile's own picture is in
@@ -26,19 +26,22 @@ The tile is signed off; the top is not.
   `signoff run --release` gave SIGNOFF PASS with 28 checks on the same
   database in this pass (`runs/016`). Setup +3.7 ps at SS, hold +6.4 ps at
   FF, clock slew 17.8 ps, static drop 0.41%.
-* top (`estimator`): **SIGNOFF FAIL**, not signed off (`runs/016`): 28 checks
-  passed. Slack failed on hold at FF by 0.2 ps on two capture inputs
-  (`cap2_word[15]` and `[12]` into lane 2's capture registers), and clocks
-  failed on clock slew at TT: 213.5 ps against 60 on 24 clock pins of the
-  register file's configuration banks, whose registers now stand beside
-  their lanes while their clock gates stay near the middle. Setup now
-  passes with +13.8 ps at SS after the register file's read word was
-  registered in each lane's bank, and the macro check passes on the routed
-  tile's abstract. Both misses stand in `signoff/pending`; their rows were
-  added while the run went on, so the run's verdict counts them as failed.
-* own checks: `check-scan` (41 chains), `check-four-state`,
-  `check-flat-timing`, `check-slice` and `check-layout` pass on the final
-  databases (`runs/016`).
+* top (`estimator`): **SIGNOFF FAIL**, not signed off (`runs/017`): 27
+  checks passed; slack, clocks and electrical failed. Clock
+  slew at TT now passes (39.8 ps at worst in the flow's own timing), after
+  the tree stage split every spread clock leaf. Slack fails
+  on setup at SS by 31.2 ps and electrical on the slew at 4 buffer inputs
+  (338 ps against 320), both behind the tree builder's copy of one clock
+  gate whose net the last repair could not read back from its extraction;
+  the flow was fixed after this build (commit `45aa900`) and the top has
+  not been rebuilt on it. Hold fails by 22.2 ps at FF on one capture input
+  of lane 7 that routing every net again in the last repair left without a
+  hold buffer. Port skew fails by 2.1 ps at SS on 3 port registers of
+  lane 4's capture, which passed in `runs/016`.
+* own checks: `check-scan` (41 chains), `check-four-state`, `check-slice`
+  and `check-layout` pass on the final databases (`runs/017`);
+  `check-flat-timing` fails on the same setup path (-31.2 ps) and on hold
+  of -3.8 ps at SS between registers.
 
 The open items, with their figures and causes, are in `signoff/pending`
 and listed under Release 1.0 below.
@@ -52,26 +55,27 @@ derates, so its figures are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: +13.8 ps at SS, +184.0 ps at TT, +274.5 ps at FF; flat across the tile boundary: +3.7 ps at SS (`check-flat-timing`) | `runs/014`, `runs/016` | `9e1959d`, `1c88047` |
-| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: -0.2 ps at FF (2 endpoints, open), +5.8 ps at TT, +1.6 ps at SS; flat between registers: +1.9 ps at FF | `runs/014`, `runs/016` | `9e1959d`, `1c88047` |
-| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/016` | `1c88047` |
-| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run, `runs/016` | `1c88047` |
+| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: -31.2 ps at SS on 3 endpoints (open), +161.6 ps at TT, +238.1 ps at FF; flat between registers: -31.2 ps at SS (`check-flat-timing`, the same path) | `runs/014`, `runs/017` | `9e1959d`, `169ff59` |
+| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: -22.2 ps at FF, -19.5 ps at TT and -21.2 ps at SS on capture inputs of lane 7 (open); flat between registers: -3.8 ps at SS, -2.2 ps at FF | `runs/014`, `runs/017` | `9e1959d`, `169ff59` |
+| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/017` | `169ff59` |
+| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run, `runs/017` | `169ff59` |
 | Tile latency | at most 10 cycles | 6 cycles (feed register to variance register), asserted in every tile bench run on the RTL (`bench`) and on the final netlist (`gatesim`) | `runs/014` | `9e1959d` |
+| Access time | at most 16 core cycles | 11 in the RTL; every access of every top bench test read 10 to 12 (the bench's figure can read up to 2 high), on the RTL and on the final netlists (`bench`, `gatesim`) | `runs/017` | `9d52a87` |
 | Tile size | about 26,000 cells (first estimate), at most 52,000 | 38,590 at synthesis, 42,111 placed | `runs/014` | `9e1959d` |
-| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 42,130 placed (4,729 of them hold buffers) | `runs/016` | `1c88047` |
-| Whole block | about 224,000 placed cells (first estimate) | 379,018 placed (eight tiles and the top) | `runs/014`, `runs/016` | `1c88047` |
+| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 43,208 placed (5,687 of them hold buffers) | `runs/017` | `169ff59` |
+| Whole block | about 224,000 placed cells (first estimate) | 380,096 placed (eight tiles and the top) | `runs/014`, `runs/017` | `169ff59` |
 | Tile utilization | 58% at the start | 58.25% at the floorplan, 63.0% finished | `runs/014` | `9e1959d` |
-| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/016` | `1c88047` |
-| Channels between tiles | at most 10 um | 5.076 um | `runs/016` (`make check-layout`) | `1c88047` |
-| SLVT share | at most 32% | tile 10.28%, top 16.71%, whole block 10.99% (finished) | `runs/016` (`make check-layout`) | `1c88047` |
-| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/016` | `1c88047` |
-| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/016` | `1c88047` |
-| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.70% (VDD), 1.81% (VSS) | `runs/014`, `runs/016` | `1c88047` |
-| Clock slew | 60 ps at TT | tile: 17.8 ps; top: 213.5 ps on 24 of 6,023 clock pins of the register file's configuration banks (open) | `runs/014`, `runs/016` | `1c88047` |
-| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 313.5 mW with the tiles counted | `runs/014`, `runs/016` | `1c88047` |
-| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/016` | `1c88047` |
-| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/016` (`make check-slice`) | `1c88047` |
-| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/016` | `1c88047` |
+| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/017` | `169ff59` |
+| Channels between tiles | at most 10 um | 5.076 um | `runs/017` (`make check-layout`) | `169ff59` |
+| SLVT share | at most 32% | tile 10.28%, top 16.17%, whole block 10.95% (finished) | `runs/017` (`make check-layout`) | `169ff59` |
+| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/017` | `169ff59` |
+| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/017` | `169ff59` |
+| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.81% on the worse rail | `runs/014`, `runs/017` | `169ff59` |
+| Clock slew | 60 ps at TT | tile: 17.8 ps; top: passes, 39.8 ps in the flow's own timing, after the tree stage split every spread leaf | `runs/014`, `runs/017` | `169ff59` |
+| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 313.8 mW with the tiles counted | `runs/014`, `runs/017` | `169ff59` |
+| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/017` | `169ff59` |
+| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/017` (`make check-slice`) | `169ff59` |
+| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/017` | `169ff59` |
 
 ## Building and handing off
 
@@ -109,6 +113,9 @@ alone was built again from its synthesis on the routed tile of `runs/014`,
 with `TOP_THREADS=12` (the top's own thread count, `THREADS` by default):
 its stages from synthesis to GDS took 7,801 s in all for the last attempt
 (stage times in `runs/016`), and its sign-off about 4,800 s beside the own checks and the hand-off.
+In `runs/017` the top was built again the same way: 7,265 s from
+synthesis to GDS (the floorplan and power grid were unchanged), and its
+sign-off took about 5,900 s beside the own checks, the hand-off and CI.
 
 `make handoff` writes the top's GDS with the tiles merged, its abstract
 LEF, both netlists with black boxes for the memories, late and early
@@ -116,9 +123,9 @@ Liberty models at SS and FF, SPEF of both levels and SDC of both modes,
 reads each back with the tool that uses it, and compares the models' port
 timing with the routed top's (`build/handoff/model_compare.tsv`). The
 integration notes (`doc/integration.rst`) explain each view and what is not
-signed off. On the release databases it took 629 s (`THREADS=3`), beside
-the sign-off, and every model agreed with the routed top within 0.05 ps at
-its fitted points (`runs/016`).
+signed off. On the release databases it took about 1,000 s (`THREADS=3`),
+beside the sign-off, and every model agreed with the routed top within
+0.05 ps at its fitted points (`runs/017`).
 
 The project's own checks (scan shift, four-state reset, flat timing, slice,
 threshold voltage mix and floorplan) are described in `doc/checks.rst`.
@@ -126,18 +133,23 @@ threshold voltage mix and floorplan) are described in `doc/checks.rst`.
 ## Release 1.0
 
 Release 1.0 is the database of `runs/014` (tile, flow of commit `9e1959d`)
-and `runs/016` (top, flow of commit `1c88047`, RTL of commit `6c299a8`).
-Its verdicts: `lane_tile` SIGNOFF PASS (27 checks), and SIGNOFF PASS under
-`signoff run --release` (28 checks, `runs/016`); `estimator` SIGNOFF FAIL,
-not signed off. `signoff run --release` was not run at the top, whose
-pending list is not empty.
+and `runs/017` (top, flow of commit `169ff59`, RTL of commit `6c299a8`,
+top bench of commit `9d52a87`). Its verdicts: `lane_tile` SIGNOFF PASS
+(27 checks), and SIGNOFF PASS under `signoff run --release` (28 checks,
+`runs/016`); `estimator` SIGNOFF FAIL, not signed off. `signoff run
+--release` was not run at the top, whose pending list is not empty. The
+flow of commit `45aa900` fixes the cause of the top's setup and slew
+misses but has not been run through a rebuild.
 
 Open items of `signoff/pending`, one line each:
 
 * `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
-* `estimator:slack:hold/*/FF`: top hold -0.2 ps at FF on 2 capture inputs of lane 2, in both modes, after the last repair's routing
-* `estimator:clocks:slew/*/TT`: top clock slew 213.5 ps at TT against 60 on 24 clock pins of the register file's configuration banks
+* `estimator:slack:hold/*/*`: top hold -22.2 ps at FF, -19.5 ps at TT, -21.2 ps at SS on capture inputs of lane 7, left without hold buffers by the last repair's routing of every net
+* `estimator:slack:setup/*/SS`: top setup -31.2 ps at SS behind the tree builder's copy of a clock gate, whose net the last repair could not read back (fixed in `45aa900`, not rebuilt)
+* `estimator:electrical:slew/*/SS`: 338 ps against 320 at the leaf buffers behind the same gate copy (fixed in `45aa900`, not rebuilt)
+* `flat_timing`: the own flat timing check fails on the same setup path and on hold of -3.8 ps at SS between registers
+* `estimator:clocks:port_skew/*`: 46.5 ps against 44.4 at SS on 3 capture registers of lane 4
 
 ## Layout of the repository
 
