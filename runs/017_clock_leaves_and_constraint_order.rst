@@ -249,8 +249,9 @@ agree.
 
 ``make handoff`` built every view in about 1,000 s beside the sign-off,
 and all 104 model figures agree with the routed top without drivers
-within 0.05 ps. CI (``.ci/run`` on a clean clone of ``7ea9f34`` with an
-empty ``HOME``) gave 5 passed, 0 failed, in 1,108 s beside the sign-off.
+within 0.05 ps. CI (``.ci/run`` on a clean clone with an empty ``HOME``)
+gave 5 passed, 0 failed, on ``7ea9f34`` in 1,108 s beside the sign-off,
+and on ``45aa900`` (the flow fixes after the build) in 908 s.
 
 Stage times
 -----------
