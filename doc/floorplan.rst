@@ -275,6 +275,18 @@ parasitics reader cannot find them by that name. Then ``BUFx4``
 delay stages go first on the lanes' branches and then on each group and
 tile, until every group arrives within half a stage of the latest at SS.
 
+The tree stage balances on a placement estimate with every clock wire on
+M5, but the global router puts each 80 to 160 um stretch of the trunk on M4
+or on M6, whose wire differs by a factor of about two, and more of them
+went on M4 to the east: in the extracted top of ``runs/017`` the groups and
+tiles of lanes 4 to 7 arrived 45 to 70 ps after those of lanes 0, 1 and 3
+at SS, which the global route's own estimate did not show. Every net keeps
+its global route's layers through detailed routing, so the last repair
+finds the groups, tiles and branches again by name
+(``flow/estimator/clock_balance.tcl``) and balances them once more on the
+extraction of the routed top, with further delay stages ahead of the early
+roots, before its own repairs.
+
 The port budgets count from the register nearest the mean clock arrival,
 which depends on the wire. Every timing session of the flow therefore reads
 the constraints after the parasitics, in the order that sign-off reads them.
@@ -318,6 +330,12 @@ Flow
      - global route on M2 to M7 (stops on overflow), electrical, setup
        and hold repair on the global route, detailed route (stops on
        violations), filler cells
+   * - ``top-eco``
+     - ``eco_routed.odb``, ``eco.odb``, ``reports/eco_*``
+     - the last repair on the routed top's extraction: the clock groups
+       balanced again, electrical, setup and hold repair, incremental
+       global route, detailed route of every net along its guide, then
+       flavor swaps on the extraction of the new wires
    * - ``top-final``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
        ``final.gds``
