@@ -242,6 +242,14 @@ signoff-lane-tile signoff-estimator: signoff-%:
 	signoff run signoff/$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) --record > build/signoff/$(subst -,_,$*).log 2>&1 || true
 	@tail -1 build/signoff/$(subst -,_,$*).log
 
+# The release bars at one level (nothing may stand open), in a folder of their own beside the
+# sign-off run's.
+.PHONY: release-lane-tile release-estimator
+release-lane-tile release-estimator: release-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$(subst -,_,$*)_release > build/signoff/$(subst -,_,$*)_release.log 2>&1 || true
+	@tail -1 build/signoff/$(subst -,_,$*)_release.log
+
 clean-tile:
 	rm -rf $(TILE)
 
