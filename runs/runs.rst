@@ -189,6 +189,15 @@ routing.
      - 0
      - 0 (router), DRC and LVS pass; slack fails, clock slew passes
      - cells 5,827.2 um2, macros 79,101.1 um2
+   * - 018
+     - estimator
+     - clock groups balanced again on the routed top's extraction in the last repair, 4,799 hold buffers, whole sign-off
+     - +8.8 ps
+     - 0
+     - +2.9 ps at FF
+     - 0
+     - 0 (router), DRC and LVS pass; SIGNOFF PASS
+     - cells 5,784.8 um2, macros 79,101.1 um2
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
@@ -196,5 +205,5 @@ coverage and mutants pass at both levels. The surviving mutants are listed
 in ``signoff/pending``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``, from the
-whole runs of ``runs/014`` (``lane_tile``) and ``runs/017``
+whole runs of ``runs/014`` (``lane_tile``) and ``runs/018``
 (``estimator``).
