@@ -158,9 +158,9 @@ the feed points to the tiles' M6 pins, and 0.5% in the tile, because the
 drops of the two levels add. Nothing of the 3% is left for the chip, so the
 feed points must be held at the full supply and any drop above them is the
 chip's to budget. The tile measured 0.41% on ``VSS`` (``runs/014``). The top measured
-1.81% on the worse rail (``runs/017``), within its share. The tile drew
-23.7 mW at TT in the workload run, and the top 313.8 mW with the tiles
-counted (``runs/014``, ``runs/017``).
+1.81% on the worse rail (``runs/018``), within its share. The tile drew
+23.7 mW at TT in the workload run, and the top 313.9 mW with the tiles
+counted (``runs/014``, ``runs/018``).
 
 Clocks
 ------
@@ -214,13 +214,13 @@ delay for each clock.
      - FF
      - Run
    * - top registers, late arrival
-     - 451.9 to 693.6 ps
-     - 300.0 to 478.8 ps
-     - layout check on the final top of ``runs/017``
+     - 605.0 to 708.1 ps
+     - 396.1 to 482.9 ps
+     - layout check on the final top of ``runs/018``
    * - tile registers, late arrival, flat
-     - 570.6 to 709.4 ps
-     - 372.3 to 470.9 ps
-     - flat timing check, ``runs/017``
+     - 634.1 to 719.5 ps
+     - 414.3 to 469.3 ps
+     - flat timing check, ``runs/018``
    * - tile registers from the tile's clock pin
      - 227.6 to 299.5 ps
      - 135.0 to 176.3 ps
@@ -231,10 +231,10 @@ functional constraints, extracted parasitics and propagated clocks, and
 gives the late arrival of each register. It leaves the tiles and memories
 out of the top's figures; the flat timing check gives the tiles' registers
 through both netlists. ``clk_fabric`` reaches the top's fabric registers at
-101.0 to 106.5 ps at SS and 59.7 to 64.6 ps at FF, late arrival (layout
-check, ``runs/017``). The top's wide ``clk_core`` range comes from the
+100.9 to 106.0 ps at SS and 59.7 to 64.1 ps at FF, late arrival (layout
+check, ``runs/018``). The top's wide ``clk_core`` range comes from the
 register file's gated banks, whose registers stand beside their lanes
-(``runs/016``, ``runs/017``).
+(``runs/016`` to ``runs/018``).
 
 In shift both pins take 10 ns test clocks. These need not be aligned with
 each other, because no chain crosses between the domains and the shift
@@ -527,8 +527,8 @@ on the outputs.
 
 ``make handoff`` compares each corrected model with the routed top at the
 points it was fitted at (``build/handoff/model_compare.tsv``). On the
-release database (``runs/017``) all 104 figures agreed within 0.05 ps with
-the top timed without driving cells.
+release database (``runs/018``) all 104 figures agreed with the top timed
+without driving cells to the tenth of a ps, the comparison's precision.
 Elsewhere the models are estimates:
 
 * Clock-to-output is fitted at 10 and 30 fF and interpolated between and
@@ -536,19 +536,19 @@ Elsewhere the models are estimates:
   compared in the run of this release.
 * All arcs were made for ideal edges at the data and clock ports. With
   the constraints' ``BUFx4_ASAP7_75t_L`` on every input, the top's own
-  timing differs from the models by -10.1 to +6.5 ps on setup and hold and
-  by -20.1 to -10.9 ps on clock-to-output at SS (-4.1 to +3.0 ps and -7.8
+  timing differs from the models by -12.8 to +9.6 ps on setup and hold and
+  by -20.1 to -10.9 ps on clock-to-output at SS (-4.2 to +3.2 ps and -7.8
   to -4.9 ps at FF), the latter through the driver of ``clk_core``
-  (``top_ps`` in the comparison, ``runs/017``).
+  (``top_ps`` in the comparison, ``runs/018``).
 * The 37 ``scan_out`` outputs have no late path in functional mode and
   keep the writer's late table.
 
 Open items
 ----------
 
-The macro is not signed off. Each miss stands with its figure in
-``signoff/pending``, and the README's table of targets and results gives
-the figures of the pass. Those that concern integration:
+Both levels give SIGNOFF PASS (``runs/014`` for the tile, ``runs/018`` for
+the top). What the sign-off leaves as estimates, and what integration
+should know:
 
 .. list-table::
    :header-rows: 1
@@ -557,30 +557,22 @@ the figures of the pass. Those that concern integration:
    * - Item
      - Figure
      - Run
-   * - top hold, both modes
-     - -22.2 ps at FF, -19.5 ps at TT and -21.2 ps at SS, from
-       ``cap7_word[28]`` into lane 7's capture register, and -2.2 ps at FF
-       from ``cap7_word[22]``; the chip's drivers on the capture inputs must
-       not be faster than ``BUFx4_ASAP7_75t_L``
-     - ``runs/017``
-   * - top setup, SS
-     - -31.2 ps on 3 paths inside the macro, behind the tree builder's copy
-       of one clock gate; the chip's timing is not affected
-     - ``runs/017``
-   * - slew, SS
-     - 338 ps against 320 at 4 clock buffer inputs inside the macro
-     - ``runs/017``
-   * - port skew, SS
-     - 3 of the 264 port registers (capture registers of lane 4) arrive
-       46.5 ps after the mean, against 44.4; those capture inputs have that
-       much less hold margin than the budget assumes
-     - ``runs/017``
+   * - top hold at the capture inputs
+     - +2.9 ps at FF, +6.6 ps at TT and +8.0 ps at SS, from ``cap7_word[12]``
+       into lane 7's capture register, with the ports driven by
+       ``BUFx4_ASAP7_75t_L``; the chip's drivers on the capture inputs must
+       not be faster than that
+     - ``runs/018``
+   * - memories' timing and power
+     - the memories' views are typical only, with 10% derates, so every path
+       through a memory, the macro's power and its IR drop are estimates
+     - every run
    * - DRC of the top
      - passed on the 308 of 1,536 windows drawn
-     - ``runs/017``
+     - ``runs/018``
    * - hand-off timing models
-     - agree with the routed top within 0.05 ps at their fitted points,
+     - agree with the routed top without drivers at their fitted points,
        but made for ideal edges at the ports, where a driver on
        ``clk_core`` moves clock-to-output by up to 20.1 ps at SS (Timing
        models)
-     - ``make handoff`` on ``runs/017``
+     - ``make handoff`` on ``runs/018``

@@ -107,11 +107,11 @@ the top) still hold.
    * - ``estimator`` own logic
      - 16,000
      - 27,243 with the state encoding kept (``runs/016``)
-     - 42,130 (``runs/016``)
+     - 42,594 (``runs/018``)
    * - Whole block
      - 224,000
      - 
-     - 379,018, eight tiles and the top, with 16 memories
+     - 379,482, eight tiles and the top, with 16 memories (``runs/014``, ``runs/018``)
 
 Latencies and margins
 ---------------------

@@ -12,7 +12,7 @@ which holds eight `fakeram7_256x32` capture memories and eight
 
 ![top after routing](runs/estimator_small.png)
 
-The top after its last repair (`runs/017`), 1,274.8 by 113.7 um, drawn from
+The top after its last repair (`runs/018`), 1,274.8 by 113.7 um, drawn from
 its GDS by `scripts/gds_picture.py` with the routing metals M2 to M7. The
 eight tiles stand in a row along the north edge above the spine of
 memories and common logic. The tile's own picture is in
@@ -20,31 +20,27 @@ memories and common logic. The tile's own picture is in
 
 ## Status
 
-The tile is signed off; the top is not.
+Both levels are signed off.
 
 * tile (`lane_tile`): **SIGNOFF PASS**, 27 checks passed (`runs/014`), and
   `signoff run --release` gave SIGNOFF PASS with 28 checks on the same
-  database in this pass (`runs/016`). Setup +3.7 ps at SS, hold +6.4 ps at
+  database (`runs/016`). Setup +3.7 ps at SS, hold +6.4 ps at
   FF, clock slew 17.8 ps, static drop 0.41%.
-* top (`estimator`): **SIGNOFF FAIL**, not signed off (`runs/017`): 27
-  checks passed; slack, clocks and electrical failed. Clock
-  slew at TT now passes (39.8 ps at worst in the flow's own timing), after
-  the tree stage split every spread clock leaf. Slack fails
-  on setup at SS by 31.2 ps and electrical on the slew at 4 buffer inputs
-  (338 ps against 320), both behind the tree builder's copy of one clock
-  gate whose net the last repair could not read back from its extraction;
-  the flow was fixed after this build (commit `45aa900`) and the top has
-  not been rebuilt on it. Hold fails by 22.2 ps at FF on one capture input
-  of lane 7 that routing every net again in the last repair left without a
-  hold buffer. Port skew fails by 2.1 ps at SS on 3 port registers of
-  lane 4's capture, which passed in `runs/016`.
-* own checks: `check-scan` (41 chains), `check-four-state`, `check-slice`
-  and `check-layout` pass on the final databases (`runs/017`);
-  `check-flat-timing` fails on the same setup path (-31.2 ps) and on hold
-  of -3.8 ps at SS between registers.
+* top (`estimator`): **SIGNOFF PASS**, 30 checks passed (`runs/018`).
+  Setup +8.8 ps at SS, hold +2.9 ps at FF, port skew 12.1 ps at SS against
+  44.4, clock slew 26.9 ps at TT, slew 303.6 ps against 320, static drop
+  1.81%. The last repair now balances the clock tree again on the routed
+  top's extraction, which took the late east lanes back in line.
+* own checks: `check-scan` (41 chains), `check-four-state`, `check-slice`,
+  `check-layout` and `check-flat-timing` pass on the final databases
+  (`runs/018`).
 
-The open items, with their figures and causes, are in `signoff/pending`
-and listed under Release 1.0 below.
+Not done: one uninterrupted `make signoff` from an empty `build/`. The
+tile signed off is that of `runs/014`, not rebuilt since, and the top of
+`runs/018` was rebuilt from its clock tree stage on the placement of
+`runs/017`, since nothing before that stage changed. The mutant survivors
+that the top bench cannot reach stand in `signoff/pending` (Release 1.0
+below).
 
 ## Targets and results
 
@@ -55,27 +51,27 @@ derates, so its figures are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: -31.2 ps at SS on 3 endpoints (open), +161.6 ps at TT, +238.1 ps at FF; flat between registers: -31.2 ps at SS (`check-flat-timing`, the same path) | `runs/014`, `runs/017` | `9e1959d`, `169ff59` |
-| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: -22.2 ps at FF, -19.5 ps at TT and -21.2 ps at SS on capture inputs of lane 7 (open); flat between registers: -3.8 ps at SS, -2.2 ps at FF | `runs/014`, `runs/017` | `9e1959d`, `169ff59` |
-| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/017` | `169ff59` |
-| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run, `runs/017` | `169ff59` |
+| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: +8.8 ps at SS, +173.0 ps at TT, +245.6 ps at FF; flat between registers: +3.7 ps at SS (inside tile 3, the tile's own worst path), +245.6 ps at FF (`check-flat-timing`) | `runs/014`, `runs/018` | `9e1959d`, `7fb2f0b` |
+| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: +2.9 ps at FF, +6.6 ps at TT, +8.0 ps at SS on `cap7_word[12]` into lane 7's capture register; flat: +1.4 ps at FF on the same path, +5.6 ps at FF between registers | `runs/014`, `runs/018` | `9e1959d`, `7fb2f0b` |
+| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/018` | `7fb2f0b` |
+| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run, `runs/018` | `7fb2f0b` |
 | Tile latency | at most 10 cycles | 6 cycles (feed register to variance register), asserted in every tile bench run on the RTL (`bench`) and on the final netlist (`gatesim`) | `runs/014` | `9e1959d` |
-| Access time | at most 16 core cycles | 11 in the RTL; every access of every top bench test read 10 to 12 (the bench's figure can read up to 2 high), on the RTL and on the final netlists (`bench`, `gatesim`) | `runs/017` | `9d52a87` |
+| Access time | at most 16 core cycles | 11 in the RTL; every access of every top bench test read 10 to 12 (the bench's figure can read up to 2 high), on the RTL and on the final netlists (`bench`, `gatesim`) of `runs/017`; every test passes the bound on the final netlist of `runs/018` | `runs/017`, `runs/018` | `9d52a87` |
 | Tile size | about 26,000 cells (first estimate), at most 52,000 | 38,590 at synthesis, 42,111 placed | `runs/014` | `9e1959d` |
-| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 43,208 placed (5,687 of them hold buffers) | `runs/017` | `169ff59` |
-| Whole block | about 224,000 placed cells (first estimate) | 380,096 placed (eight tiles and the top) | `runs/014`, `runs/017` | `169ff59` |
+| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 42,594 placed, after 589 hold buffers inserted at routing and 4,799 in the last repair | `runs/018` | `7fb2f0b` |
+| Whole block | about 224,000 placed cells (first estimate) | 379,482 placed (eight tiles and the top) | `runs/014`, `runs/018` | `7fb2f0b` |
 | Tile utilization | 58% at the start | 58.25% at the floorplan, 63.0% finished | `runs/014` | `9e1959d` |
-| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/017` | `169ff59` |
-| Channels between tiles | at most 10 um | 5.076 um | `runs/017` (`make check-layout`) | `169ff59` |
-| SLVT share | at most 32% | tile 10.28%, top 16.17%, whole block 10.95% (finished) | `runs/017` (`make check-layout`) | `169ff59` |
-| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/017` | `169ff59` |
-| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/017` | `169ff59` |
-| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.81% on the worse rail | `runs/014`, `runs/017` | `169ff59` |
-| Clock slew | 60 ps at TT | tile: 17.8 ps; top: passes, 39.8 ps in the flow's own timing, after the tree stage split every spread leaf | `runs/014`, `runs/017` | `169ff59` |
-| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 313.8 mW with the tiles counted | `runs/014`, `runs/017` | `169ff59` |
-| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/017` | `169ff59` |
-| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/017` (`make check-slice`) | `169ff59` |
-| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/017` | `169ff59` |
+| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/018` | `7fb2f0b` |
+| Channels between tiles | at most 10 um | 5.076 um | `runs/018` (`make check-layout`) | `7fb2f0b` |
+| SLVT share | at most 32% | tile 10.28%, top 16.46%, whole block 10.97% (finished) | `runs/018` (`make check-layout`) | `7fb2f0b` |
+| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/018` | `7fb2f0b` |
+| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/018` | `7fb2f0b` |
+| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.70% (VDD), 1.81% (VSS) | `runs/014`, `runs/018` | `7fb2f0b` |
+| Clock slew | 60 ps at TT | tile: 17.8 ps; top: 26.9 ps | `runs/014`, `runs/018` | `7fb2f0b` |
+| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 313.9 mW with the tiles counted | `runs/014`, `runs/018` | `7fb2f0b` |
+| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/018` | `7fb2f0b` |
+| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/018` (`make check-slice`) | `7fb2f0b` |
+| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/018` | `7fb2f0b` |
 
 ## Building and handing off
 
@@ -90,6 +86,7 @@ the project's sign-off: only its verdict SIGNOFF PASS signs the design off.
     make checks          # the project's own checks on the final databases
     make checks-bad      # each own check on a damaged input, which it must fail
     make signoff-lane-tile signoff-estimator SIGNOFF_JOBS=6
+    make release-lane-tile release-estimator SIGNOFF_JOBS=6   # the release bars
 
 `make ci` runs `scripts/ci.sh`: `signoff run` with the groups lock, design,
 bench, mutants and coverage at both levels, the lane tile through global
@@ -116,6 +113,9 @@ its stages from synthesis to GDS took 7,801 s in all for the last attempt
 In `runs/017` the top was built again the same way: 7,265 s from
 synthesis to GDS (the floorplan and power grid were unchanged), and its
 sign-off took about 5,900 s beside the own checks, the hand-off and CI.
+In `runs/018` the top was built again from its clock tree stage: 6,568 s
+from the tree to GDS with the stage reports, and its sign-off 5,810 s
+beside the own checks, the hand-off and CI.
 
 `make handoff` writes the top's GDS with the tiles merged, its abstract
 LEF, both netlists with black boxes for the memories, late and early
@@ -123,9 +123,9 @@ Liberty models at SS and FF, SPEF of both levels and SDC of both modes,
 reads each back with the tool that uses it, and compares the models' port
 timing with the routed top's (`build/handoff/model_compare.tsv`). The
 integration notes (`doc/integration.rst`) explain each view and what is not
-signed off. On the release databases it took about 1,000 s (`THREADS=3`),
-beside the sign-off, and every model agreed with the routed top within
-0.05 ps at its fitted points (`runs/017`).
+signed off. On the release databases it took about 820 s (`THREADS=3`),
+beside the sign-off, and every model agreed with the routed top without
+drivers to the comparison's tenth of a ps at its fitted points (`runs/018`).
 
 The project's own checks (scan shift, four-state reset, flat timing, slice,
 threshold voltage mix and floorplan) are described in `doc/checks.rst`.
@@ -133,23 +133,22 @@ threshold voltage mix and floorplan) are described in `doc/checks.rst`.
 ## Release 1.0
 
 Release 1.0 is the database of `runs/014` (tile, flow of commit `9e1959d`)
-and `runs/017` (top, flow of commit `169ff59`, RTL of commit `6c299a8`,
+and `runs/018` (top, flow of commit `7fb2f0b`, RTL of commit `6c299a8`,
 top bench of commit `9d52a87`). Its verdicts: `lane_tile` SIGNOFF PASS
 (27 checks), and SIGNOFF PASS under `signoff run --release` (28 checks,
-`runs/016`); `estimator` SIGNOFF FAIL, not signed off. `signoff run
---release` was not run at the top, whose pending list is not empty. The
-flow of commit `45aa900` fixes the cause of the top's setup and slew
-misses but has not been run through a rebuild.
+`runs/016`); `estimator` SIGNOFF PASS (30 checks, `runs/018`), and
+SIGNOFF PASS under `signoff run --release` (31 checks, `make
+release-estimator`, `runs/018`).
+
+It was not made by one `make signoff` from an empty `build/`: the tile
+comes from `runs/014`, whose stages ran from an empty `build/` one target
+at a time, and the top from `runs/017` (synthesis to placement) and `runs/018` (clock
+tree to GDS), each stage built by its own make target from committed files.
 
 Open items of `signoff/pending`, one line each:
 
 * `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
-* `estimator:slack:hold/*/*`: top hold -22.2 ps at FF, -19.5 ps at TT, -21.2 ps at SS on capture inputs of lane 7, left without hold buffers by the last repair's routing of every net
-* `estimator:slack:setup/*/SS`: top setup -31.2 ps at SS behind the tree builder's copy of a clock gate, whose net the last repair could not read back (fixed in `45aa900`, not rebuilt)
-* `estimator:electrical:slew/*/SS`: 338 ps against 320 at the leaf buffers behind the same gate copy (fixed in `45aa900`, not rebuilt)
-* `flat_timing`: the own flat timing check fails on the same setup path and on hold of -3.8 ps at SS between registers
-* `estimator:clocks:port_skew/*`: 46.5 ps against 44.4 at SS on 3 capture registers of lane 4
 
 ## Layout of the repository
 
