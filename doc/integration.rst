@@ -547,8 +547,10 @@ Open items
 ----------
 
 Both levels give SIGNOFF PASS (``runs/014`` for the tile, ``runs/018`` for
-the top). What the sign-off leaves as estimates, and what integration
-should know:
+the top). One ``make signoff`` from an empty ``build/`` on commit
+``0b3819c`` built the same database again with the same figures, and
+``make handoff`` built these views from it (``runs/019``). What the
+sign-off leaves as estimates, and what integration should know:
 
 .. list-table::
    :header-rows: 1

@@ -198,6 +198,15 @@ routing.
      - 0
      - 0 (router), DRC and LVS pass; SIGNOFF PASS
      - cells 5,784.8 um2, macros 79,101.1 um2
+   * - 019
+     - lane_tile and estimator
+     - one ``make signoff`` from an empty ``build/`` at commit ``0b3819c`` (6,143 s), then ``make handoff``; the same database as ``runs/014`` and ``runs/018``
+     - tile +3.7 ps, top +8.8 ps
+     - 0
+     - tile +6.4 ps, top +2.9 ps at FF
+     - 0
+     - 0 (router), DRC and LVS pass; SIGNOFF PASS at both levels
+     - top cells 5,784.8 um2, tile cells 5,593.8 um2
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
@@ -206,4 +215,5 @@ in ``signoff/pending``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``, from the
 whole runs of ``runs/014`` (``lane_tile``) and ``runs/018``
-(``estimator``).
+(``estimator``); the run of ``runs/019`` wrote it again with every figure
+equal.

@@ -20,34 +20,43 @@ memories and common logic. The tile's own picture is in
 
 ## Status
 
-Both levels are signed off.
+Both levels are signed off, and one `make signoff` from an empty `build/`
+rebuilds them: on commit `0b3819c` it ran from the first synthesis to the
+end of the top's sign-off in 6,143 s (1 h 42 min) and gave SIGNOFF PASS at
+both levels with every own check passing, on a database equal to the one
+of `runs/014` and `runs/018` (every figure that sign-off records and every
+routed picture the same; `runs/019`). `make handoff` then built every view
+in 308 s.
 
-* tile (`lane_tile`): **SIGNOFF PASS**, 27 checks passed (`runs/014`), and
+* tile (`lane_tile`): **SIGNOFF PASS**, 27 checks passed (`runs/014`; 26
+  with the lock check not applicable in the clean clone of `runs/019`), and
   `signoff run --release` gave SIGNOFF PASS with 28 checks on the same
-  database (`runs/016`). Setup +3.7 ps at SS, hold +6.4 ps at
+  database (`runs/016`; 27 in `runs/019`). Setup +3.7 ps at SS, hold +6.4 ps at
   FF, clock slew 17.8 ps, static drop 0.41%.
-* top (`estimator`): **SIGNOFF PASS**, 30 checks passed (`runs/018`).
+* top (`estimator`): **SIGNOFF PASS**, 30 checks passed (`runs/018`; 29
+  in `runs/019`, lock not applicable).
   Setup +8.8 ps at SS, hold +2.9 ps at FF, port skew 12.1 ps at SS against
   44.4, clock slew 26.9 ps at TT, slew 303.6 ps against 320, static drop
   1.81%. The last repair now balances the clock tree again on the routed
   top's extraction, which took the late east lanes back in line.
 * own checks: `check-scan` (41 chains), `check-four-state`, `check-slice`,
   `check-layout` and `check-flat-timing` pass on the final databases
-  (`runs/018`).
+  (`runs/018`, `runs/019`).
 
-Not done: one uninterrupted `make signoff` from an empty `build/`. The
-tile signed off is that of `runs/014`, not rebuilt since, and the top of
-`runs/018` was rebuilt from its clock tree stage on the placement of
-`runs/017`, since nothing before that stage changed. The mutant survivors
-that the top bench cannot reach stand in `signoff/pending` (Release 1.0
-below).
+Not signed off: the mutant survivors that the top bench cannot reach
+stand in `signoff/pending` (Release 1.0 below). The top's last repair
+routes every net again after its repairs; hold kept +3.25 ps through it
+(`runs/018`, `runs/019`), but nothing in the flow holds it there.
 
 ## Targets and results
 
 Figures come from the runs named in the column Run (records in `runs/`),
 built by the flow scripts of the commit named beside each. The top's timing rests on
 the tile's timing views and on the memories' typical-only views with 10%
-derates, so its figures are estimates.
+derates, so its figures are estimates. The database of `runs/014` and
+`runs/018` was built again by one `make signoff` from an empty `build/` on
+commit `0b3819c` (`runs/019`), with the same sign-off figures, own check
+figures and pictures, so each figure below is also that run's.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -116,6 +125,11 @@ sign-off took about 5,900 s beside the own checks, the hand-off and CI.
 In `runs/018` the top was built again from its clock tree stage: 6,568 s
 from the tree to GDS with the stage reports, and its sign-off 5,810 s
 beside the own checks, the hand-off and CI.
+In `runs/019` one `make signoff THREADS=6 TOP_THREADS=12 SIGNOFF_JOBS=9`
+from an empty `build/` built and signed off both levels in 6,143 s with
+nothing else running (top routing 1,452 s, its last repair 1,253 s, its
+sign-off about 2,290 s beside `make checks`), and `make handoff THREADS=3`
+took 308 s after it.
 
 `make handoff` writes the top's GDS with the tiles merged, its abstract
 LEF, both netlists with black boxes for the memories, late and early
@@ -123,27 +137,31 @@ Liberty models at SS and FF, SPEF of both levels and SDC of both modes,
 reads each back with the tool that uses it, and compares the models' port
 timing with the routed top's (`build/handoff/model_compare.tsv`). The
 integration notes (`doc/integration.rst`) explain each view and what is not
-signed off. On the release databases it took about 820 s (`THREADS=3`),
-beside the sign-off, and every model agreed with the routed top without
-drivers to the comparison's tenth of a ps at its fitted points (`runs/018`).
+signed off. On the release database it took 308 s (`THREADS=3`, `runs/019`), and
+every model agreed with the routed top without drivers to the
+comparison's tenth of a ps at its fitted points (`runs/018`, `runs/019`).
 
 The project's own checks (scan shift, four-state reset, flat timing, slice,
 threshold voltage mix and floorplan) are described in `doc/checks.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the database of `runs/014` (tile, flow of commit `9e1959d`)
-and `runs/018` (top, flow of commit `7fb2f0b`, RTL of commit `6c299a8`,
-top bench of commit `9d52a87`). Its verdicts: `lane_tile` SIGNOFF PASS
-(27 checks), and SIGNOFF PASS under `signoff run --release` (28 checks,
-`runs/016`); `estimator` SIGNOFF PASS (30 checks, `runs/018`), and
-SIGNOFF PASS under `signoff run --release` (31 checks, `make
-release-estimator`, `runs/018`).
+Release 1.0 is the database that one `make signoff THREADS=6
+TOP_THREADS=12 SIGNOFF_JOBS=9` builds from an empty `build/` on commit
+`0b3819c`, followed by `make handoff THREADS=3` (`runs/019`: 6,143 s and
+308 s). It equals the database first signed off in `runs/014` (tile, flow
+of commit `9e1959d`) and `runs/018` (top, flow of commit `7fb2f0b`, RTL of
+commit `6c299a8`, top bench of commit `9d52a87`): every figure of
+`runs/signoff.csv` and every routed picture came out the same.
 
-It was not made by one `make signoff` from an empty `build/`: the tile
-comes from `runs/014`, whose stages ran from an empty `build/` one target
-at a time, and the top from `runs/017` (synthesis to placement) and `runs/018` (clock
-tree to GDS), each stage built by its own make target from committed files.
+Its verdicts in `runs/019`: `lane_tile` SIGNOFF PASS (26 checks) and
+SIGNOFF PASS under `signoff run --release` (27 checks); `estimator`
+SIGNOFF PASS (29 checks) and SIGNOFF PASS under `signoff run --release`
+(30 checks; `make release-lane-tile release-estimator`). The lock check is
+not applicable in the clean clone, which has no locked originals beside it,
+and `signoff lock` gave LOCK PASS in the project's checkout on the same
+commit; with it, the runs of `runs/014`, `runs/016` and `runs/018` counted
+27, 28, 30 and 31 checks.
 
 Open items of `signoff/pending`, one line each:
 
