@@ -4,7 +4,8 @@ One ``make signoff`` and ``make handoff`` from an empty build folder
 The machine of the earlier passes was replaced, and nothing of their
 ``build/`` folder was left. Commit ``0b3819c`` (main) was cloned into a
 folder of its own, with ``build/`` a link to an empty folder, and built
-by one command, with nothing else running beside it:
+by one command, with nothing else running beside it but one CI run in its
+first phase (below):
 
 .. code-block:: text
 
@@ -14,7 +15,8 @@ by one command, with nothing else running beside it:
 then by ``make handoff THREADS=3`` (exit status 0, 308 s), beside the
 release runs below. No stage was stopped, started again or run by hand.
 CI (``.ci/run``) ran on a clean clone of the same commit with an empty
-HOME during the first phase: 5 passed, 0 failed, in 383 s.
+HOME during the first phase, from 19:17 to about 19:23: 5 passed, 0
+failed, in 383 s.
 
 Phases
 ------

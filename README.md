@@ -127,7 +127,7 @@ from the tree to GDS with the stage reports, and its sign-off 5,810 s
 beside the own checks, the hand-off and CI.
 In `runs/019` one `make signoff THREADS=6 TOP_THREADS=12 SIGNOFF_JOBS=9`
 from an empty `build/` built and signed off both levels in 6,143 s with
-nothing else running (top routing 1,452 s, its last repair 1,253 s, its
+nothing else running but one CI run in its first phase (top routing 1,452 s, its last repair 1,253 s, its
 sign-off about 2,290 s beside `make checks`), and `make handoff THREADS=3`
 took 308 s after it.
 
