@@ -19,7 +19,8 @@ CHECK_TOP_CLOCKS ?= $(if $(filter %placed.odb,$(CHECK_TOP_DB)),ideal,propagated)
 CHECK_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 
-.PHONY: checks checks-bad check-scan check-four-state check-flat-timing check-slice check-layout
+.PHONY: checks checks-bad check-scan check-four-state check-flat-timing check-slice check-layout \
+  check-gds-layers check-gds-layers-bad
 
 checks: check-scan check-four-state check-flat-timing check-slice check-layout
 
@@ -155,6 +156,19 @@ check-layout: $(CHECK_TILE_DB) $(CHECK_TOP_DB) $(CHECKS)/lane_tile.spef $(CHECKS
 	  echo "FAIL check-layout: see $(CHECKS)/layout.txt, $$((SECONDS - start)) s"; exit 1; \
 	fi
 
+# layer by layer comparison of two streams of one design across a metal-only change
+CHECK_GDS_THREADS ?= 2
+CHECK_GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers_diff.py --threads $(CHECK_GDS_THREADS) \
+  $(if $(GDS_LAYERS_ALLOW),--allow '$(GDS_LAYERS_ALLOW)') $(1) $(2)
+
+check-gds-layers:
+	@test -n "$(GDS_BEFORE)" -a -n "$(GDS_AFTER)" \
+	  || { echo "FAIL check-gds-layers: GDS_BEFORE and GDS_AFTER must name two GDS files"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@status=0; $(call CHECK_GDS_LAYERS,$(GDS_BEFORE),$(GDS_AFTER)) > $(CHECKS)/gds_layers.txt 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)" $(CHECKS)/gds_layers.txt || echo "FAIL check-gds-layers: no result, see $(CHECKS)/gds_layers.txt"; \
+	[ $$status = 0 ] && grep -q "^PASS" $(CHECKS)/gds_layers.txt
+
 # Each check on a damaged input, which it must fail with the message given. The inputs are made
 # under build/checks/bad from the real ones and kept only there.
 CHECKS_BAD := $(CHECKS)/bad
@@ -222,4 +236,32 @@ checks-bad: $(CHECKS)/asap7_cells.v $(CHECKS)/lane_tile.v $(CHECKS)/estimator.v 
 	  echo "FAIL checks-bad: $$(wc -l < $(CHECKS_BAD)/missed) damaged inputs not caught"; exit 1; \
 	else \
 	  echo "PASS checks-bad: every check failed on its damaged input"; \
+	fi
+
+# The altered streams and their logs stay in a folder of their own, so that this target can run
+# beside checks-bad. The metal-only copy must pass, which a check that fails on every input would not.
+CHECK_TILE_GDS ?= $(CURDIR)/build/lane_tile/final.gds
+
+check-gds-layers-bad: CHECKS_BAD := $(CHECKS)/bad/gds_layers
+check-gds-layers-bad: $(CHECK_TILE_GDS) scripts/gds_layers_diff.py scripts/gds_layers_diff_cases.py
+	@mkdir -p $(CHECKS_BAD)
+	@rm -f $(CHECKS_BAD)/missed
+	$(PYTHON_EXE) scripts/gds_layers_diff_cases.py $(CHECK_TILE_GDS) $(CHECKS_BAD)
+	@if $(call CHECK_GDS_LAYERS,$(CHECK_TILE_GDS),$(CHECKS_BAD)/metal_eco.gds) > $(CHECKS_BAD)/metal_eco.log 2>&1 \
+	  && grep -qE "^PASS gds layers: .*\bM3\b" $(CHECKS_BAD)/metal_eco.log \
+	  && grep -qE "^PASS gds layers: .*\bV2\b" $(CHECKS_BAD)/metal_eco.log; then \
+	  echo "PASS gds_metal_eco: passed as expected: $$(grep -m1 '^PASS' $(CHECKS_BAD)/metal_eco.log)"; \
+	else \
+	  echo "FAIL gds_metal_eco: M3 and V2 not passed as changed, see $(CHECKS_BAD)/metal_eco.log"; echo 1 >> $(CHECKS_BAD)/missed; \
+	fi
+	$(call check_must_fail,gds_cell_moved,FAIL gds layers: changed below M1,\
+	  $(call CHECK_GDS_LAYERS,$(CHECK_TILE_GDS),$(CHECKS_BAD)/cell_moved.gds))
+	$(call check_must_fail,gds_cell_swapped,FAIL gds layers: changed below M1,\
+	  $(call CHECK_GDS_LAYERS,$(CHECK_TILE_GDS),$(CHECKS_BAD)/cell_swapped.gds))
+	$(call check_must_fail,gds_truncated,FAIL gds layers: cannot read,\
+	  $(call CHECK_GDS_LAYERS,$(CHECK_TILE_GDS),$(CHECKS_BAD)/truncated.gds))
+	@if [ -e $(CHECKS_BAD)/missed ]; then \
+	  echo "FAIL check-gds-layers-bad: $$(wc -l < $(CHECKS_BAD)/missed) cases not as expected"; exit 1; \
+	else \
+	  echo "PASS check-gds-layers-bad: the metal change passed and every damaged stream failed"; \
 	fi
