@@ -189,6 +189,82 @@ channels are the gaps between neighbouring tiles in x. The pins of each
 die edge are ordered west to east or south to north and compared with the
 tables of ``doc/pin_order.rst`` for that level.
 
+GDS layers
+----------
+
+The GDS layer check compares two streams of one design, normally the
+tile's ``final.gds`` before and after a metal-only ECO, and holds every
+layer below M1 to the first one::
+
+    make check-gds-layers GDS_BEFORE=$PWD/before.gds GDS_AFTER=$PWD/build/lane_tile/final.gds
+
+It is not part of ``make checks``, because it needs two streams.
+``scripts/gds_layers_diff.py`` reads both files in KLayout and takes the
+top cell of each, or the largest one if a file has several. Every layer and datatype with shapes below either top
+cell is compared by an XOR of its flattened polygons and of its labels.
+The XOR runs on deep regions with two threads (``CHECK_GDS_THREADS``).
+The layer names are read at run time from the KLayout layer properties
+and technology files of the kit. The table, one line per layer, goes to
+``build/checks/gds_layers.txt``.
+
+.. list-table:: Columns of ``gds_layers.txt``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - layer, gds
+     - name in the kit's layer properties, GDS layer and datatype
+   * - shapes, area um2
+     - polygons and area of the XOR, merged
+   * - texts
+     - labels in one file only, by string and position
+   * - result
+     - ``unchanged``, ``changed``, ``changed, not allowed``, ``before only``
+       or ``after only``
+
+M1 to M9 and V1 to V9, with their pin and label datatypes, may change.
+Any other layer that changes fails the check: well, fin, Gate, GCut,
+Active, the implant selects, LIG, LISD, the V0 cut, the threshold voltage
+layers and the cell boundary. The check also fails on a layer that has
+shapes in one file only, on top cells of different names or different
+database units, and on a file that cannot be read. ``GDS_LAYERS_ALLOW``
+replaces the layers that may change by a list of names or numbers, for
+example ``GDS_LAYERS_ALLOW=M3,V2,M4`` or ``GDS_LAYERS_ALLOW="M3,30/251"``.
+
+Because the geometry is flattened before the XOR, a standard cell that
+is moved or swapped shows in the device layers of the top cell although
+the cell itself is unchanged. A cell swapped for one of identical
+geometry is not seen.
+
+``make check-gds-layers-bad`` makes altered copies of
+``build/lane_tile/final.gds`` (``CHECK_TILE_GDS``) with
+``scripts/gds_layers_diff_cases.py`` and keeps them in
+``build/checks/bad/gds_layers/``. The metal-only copy must pass and every
+other copy must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Name
+     - Copy
+     - Expected message
+   * - ``gds_metal_eco``
+     - an M3 wire of 0.072 by 1 um and a V2 cut of 0.072 um added at the
+       middle of the tile
+     - ``PASS gds layers:`` naming M3 and V2
+   * - ``gds_cell_moved``
+     - the logic cell nearest the middle of the tile moved one site
+       (0.054 um) east
+     - ``FAIL gds layers: changed below M1``
+   * - ``gds_cell_swapped``
+     - the same cell swapped for its other threshold voltage
+     - ``FAIL gds layers: changed below M1``
+   * - ``gds_truncated``
+     - the first half of the stream
+     - ``FAIL gds layers: cannot read``
+
 Damaged inputs
 --------------
 
