@@ -1,6 +1,7 @@
 source flow/common/asap7.tcl
 source flow/estimator/stage_procs.tcl
 source flow/common/routing.tcl
+source flow/common/eco_route.tcl
 source flow/common/flavor_swap.tcl
 source flow/estimator/flavor_hold.tcl
 source flow/estimator/clock_balance.tcl
@@ -17,13 +18,8 @@ set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)
 
 check_net_names
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-close [file tempfile spef .spef]
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-file delete $spef
+read_spef -corner SS build/estimator/routed.spef
+read_spef -corner FF build/estimator/routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/estimator_func.sdc
 set_propagated_clock [all_clocks]
@@ -33,14 +29,11 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
-# The routed database holds the route stage's guides, so the incremental global route
-# reroutes only the nets that the repair touches, and every other wire stays.
-eco_snapshot
-remove_fillers
+# only the nets that the balancing and the repair touch are routed again
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -start_incremental
+eco_begin
 
 # The tree stage balanced its groups with every clock wire estimated on M5, and the route stage's
 # estimate from the global route did not show what the routed wire gives: the global router
@@ -73,40 +66,11 @@ report_worst_slack -min
 report_tns -min
 
 # Repair works on the extracted parasitics, and nets that it changes get the placement
-# estimate. The margins cover part of the difference once every net is routed again: in
-# runs/015 margins of 6 and 8 ps left -29.1 ps of setup and -4.1 ps of hold after routing.
+# estimate. Only those nets are routed again, so the margins cover their wire alone, as in the
+# tile's last repair.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin 16
+allow_delay_cells
+repair_timing -hold -hold_margin 8
 adopt_new_cells
-eco_legalize -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file build/estimator/reports/eco_congestion.rpt
-
-remove_signal_wires
-detailed_route_clean estimator eco
-fill_rows
-
-write_db build/estimator/eco_routed.odb
-
-# Routing every net again moves the slack of many paths, as the tile showed (runs/014), so the
-# routed top is extracted again and its setup repaired by swapping cells between the LVT and
-# SLVT flavors, which keeps every wire.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-close [file tempfile spef .spef]
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-file delete $spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-set masters_before [cell_masters]
-set setup_floor [expr {min([worst_slack -max], 3.0)}]
-puts "hold swaps after routing: [swap_for_hold 3.0 $setup_floor] cells to LVT"
-set hold_floor [expr {min([worst_slack -min], 2.0)}]
-puts "setup swaps after routing: [swap_for_setup 3.0 $hold_floor] cells to SLVT"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-write_flavor_swaps $masters_before build/estimator/eco_swaps.txt
+eco_route estimator eco -max_displacement {200 100}

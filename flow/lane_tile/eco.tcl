@@ -1,6 +1,7 @@
 source flow/common/asap7.tcl
 source flow/common/dead_cells.tcl
 source flow/common/routing.tcl
+source flow/common/eco_route.tcl
 source flow/common/flavor_swap.tcl
 tool_threads
 read_db build/lane_tile/routed.odb
@@ -22,13 +23,8 @@ set_propagated_clock [all_clocks]
 set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-close [file tempfile spef .spef]
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-file delete $spef
+read_spef -corner SS build/lane_tile/routed.spef
+read_spef -corner FF build/lane_tile/routed.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -36,13 +32,10 @@ report_tns -min
 
 set block [ord::get_db_block]
 
-# The routed database holds the route stage's guides, so the incremental global route
-# reroutes only the nets that the changes below touch, and every other wire stays.
-eco_snapshot
-remove_fillers
+# only the nets that the changes below touch are routed again
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -start_incremental
+eco_begin
 
 # Placement removes single-load buffers ahead of scan inputs, and with them the port buffer
 # of a scan input that drives its first flop alone. Every input port gets its buffer back.
@@ -73,38 +66,7 @@ foreach bterm [$block getBTerms] {
 # estimate. The margins cover the difference once they are routed.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 8 -repair_tns 100
+allow_delay_cells
 repair_timing -hold -hold_margin 8
 
-# only new and resized cells move, without mirroring
-eco_legalize
-global_route -end_incremental -congestion_report_file build/lane_tile/reports/eco_congestion.rpt
-
-remove_signal_wires
-detailed_route_clean lane_tile eco
-fill_rows
-
-write_db build/lane_tile/eco_routed.odb
-
-# Routing every net again moves the slack of many paths by tens of picoseconds: the tile
-# repaired to +8.1 ps came out at -43.2 ps, and a setup margin of 20 ps changed nothing.
-# Keeping the wires of untouched nets, or of the clock nets alone, broke the detailed router
-# (runs/012, runs/014). The routed tile is therefore extracted again and repaired by swapping
-# cells between the LVT and SLVT flavors, which have the same footprint and pins, so that no
-# wire changes.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-close [file tempfile spef .spef]
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-file delete $spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-set masters_before [cell_masters]
-set hold_floor [expr {min([worst_slack -min], 2.0)}]
-puts "setup swaps after routing: [swap_for_setup 3.0 $hold_floor] cells to SLVT"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-write_flavor_swaps $masters_before build/lane_tile/eco_swaps.txt
+eco_route lane_tile eco
