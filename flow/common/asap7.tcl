@@ -34,3 +34,10 @@ proc tool_threads {} {
   set_thread_count $threads
   return $threads
 }
+
+# The platform bars every *xp* cell to ease congestion, and with them its delay cells (HBnxp67).
+# One delay cell takes fewer sites and pins than the string of buffers that hold repair builds
+# in its place, so hold repair may use the LVT ones.
+proc allow_delay_cells {} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+}

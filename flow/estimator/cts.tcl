@@ -337,9 +337,23 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers moved to their registers: $moved"
 
-# Each memory hangs on a leaf buffer of its own, a copy of the nearest leaf of its lane driven
-# from the same net, so it shares that leaf's arrival without loading it with 25 fF a pin. The
-# buffer goes 3 um out from the memory's pin edge, past its halo.
+# Each memory hangs on a leaf buffer of its own, a copy of the nearest leaf of its lane, so it
+# doesn't load that leaf with 25 fF a pin. The buffer goes 3 um out from the memory's pin edge,
+# past its halo. A memory holds its inputs for 50 ps after its clock at every corner, and hung
+# beside the leaf it was clocked 10 to 35 ps after the registers that feed it at FF, which cost
+# 1,773 hold buffers at this stage (runs/020). The copy is therefore driven from two levels of
+# the tree above the leaf, below the group's root, so that the memory's clock leads.
+proc net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -368,7 +382,7 @@ dict for {memory pins} $memory_clocks {
   }
   set leaf [lindex $nearest 0]
   add_buffer clock_[regsub -all {\W+} [$memory getName] _] [[$leaf getMaster] getName] \
-    [[$leaf findITerm A] getNet] $pins [list $x $y]
+    [net_above [[$leaf findITerm A] getNet] 2] $pins [list $x $y]
 }
 
 adopt_new_cells
@@ -419,6 +433,7 @@ report_worst_slack -min
 # Repairs after the tree run without gate cloning, so that only the tree builder copies clock
 # gates (the last repair buffers those copies). The tree came out the same with and without it.
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
+allow_delay_cells
 repair_timing -hold -hold_margin 5 -verbose
 adopt_new_cells
 detailed_placement -max_displacement {200 100}

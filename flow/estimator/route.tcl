@@ -48,6 +48,7 @@ repair_design
 legalize_and_reroute $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
+allow_delay_cells
 repair_timing -hold -hold_margin 5
 legalize_and_reroute $reports/route_congestion_timing.rpt
 check_placement -verbose

@@ -214,6 +214,7 @@ report_worst_slack -min
 
 # setup, then hold with the margin that flat timing at the top takes from the tile
 repair_timing -setup -repair_tns 100 -verbose
+allow_delay_cells
 repair_timing -hold -hold_margin 6 -verbose
 detailed_placement
 optimize_mirroring

@@ -43,6 +43,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+allow_delay_cells
 repair_timing -hold -hold_margin 6
 global_route -start_incremental
 detailed_placement
