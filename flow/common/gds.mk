@@ -87,3 +87,20 @@ $(FINAL_TOP)/final.gds: $(FINAL_TOP)/gds.sum
 	$(PYTHON_EXE) flow/common/gds_block_copy.py --block lane_tile --kit-gds $(FINAL_CELL_GDS) \
 	  --input $(FINAL_TILE)/final.gds --output $(FINAL_TOP)/lane_tile.gds
 	$(call final_stream,$(FINAL_TOP),estimator,$(FINAL_CELL_GDS) $(FINAL_TOP)/lane_tile.gds,$(FINAL_TOP_EMPTY))
+
+# A metal-only change on a scratch copy of the finished tile, made with a spare buffer and routed
+# by the last repair's wire-keeping stage, then streamed and compared with the tile's own GDS
+# layer by layer. Nothing of it is released.
+PROOF := build/eco_proof
+.PHONY: tile-eco-proof
+
+tile-eco-proof: $(FINAL_TILE)/final.odb $(FINAL_TILE)/final.spef $(FINAL_TILE)/final.gds
+	rm -rf $(PROOF)
+	mkdir -p $(PROOF)
+	cp $(FINAL_TILE)/final.odb $(PROOF)/start.odb
+	$(call final_stage,$(PROOF),eco,$(OPENROAD) flow/lane_tile/eco_proof.tcl)
+	$(call final_stage,$(PROOF),eco_route,ECO_DESIGN=eco_proof ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 $(OPENROAD) flow/common/eco_route_finish.tcl)
+	$(call final_stage,$(PROOF),final,FINAL_DESIGN=lane_tile FINAL_DB=$(PROOF)/eco_routed.odb FINAL_DIR=$(PROOF) $(OPENROAD) flow/common/final.tcl)
+	$(call final_technology,$(PROOF),$(FINAL_CELL_LEFS))
+	$(call final_stream,$(PROOF),lane_tile,$(FINAL_CELL_GDS),)
+	$(MAKE) --no-print-directory check-gds-layers GDS_BEFORE=$(CURDIR)/$(FINAL_TILE)/final.gds GDS_AFTER=$(CURDIR)/$(PROOF)/final.gds
