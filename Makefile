@@ -91,7 +91,7 @@ $(TILE)/sliced.odb $(TILE)/slice_sites.tsv &: $(TILE)/slice.sum
 	$(call stage,slice,$(OPENROAD) flow/lane_tile/slice.tcl)
 
 # global placement and scan stitching
-$(TILE)/global.sum: $(TILE)/sliced.odb flow/lane_tile/global_place.tcl flow/common/scan_stitch.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+$(TILE)/global.sum: $(TILE)/sliced.odb flow/lane_tile/global_place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
 	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS))
 
 $(TILE)/global.odb: $(TILE)/global.sum

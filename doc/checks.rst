@@ -95,8 +95,8 @@ the tile's own chains, to ``scan_out[j]``, and traces the clock pin of
 every flop on it back through buffers, inverters and clock gates to a
 clock port. It fails on a chain that branches, ends elsewhere, loops or
 takes flops of more than one clock, on a net with more than one driver,
-on a scan flop that no chain reaches and on a flop without scan other
-than the reset synchronizers' ``DFFASRHQN``. The testbench then shifts
+on a scan flop that no chain reaches (spare flops aside) and on a flop
+without scan other than the reset synchronizers' ``DFFASRHQN``. The testbench then shifts
 random data through every chain for its length plus 100 cycles of the
 10 ns test clock and compares every bit that comes out with the bit
 shifted in, inverted once for each ``SDFH`` on the way. Both clock ports of the top are driven by the test

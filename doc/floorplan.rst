@@ -296,6 +296,116 @@ and its synchronizers, in the middle of the spine. The two clocks are
 asynchronous, and the signals that cross between them are bounded in the
 functional constraints.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for metal-layer ECOs. A group is
+one row of abutted LVT cells with a tie cell of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Kind
+     - Master
+     - Inputs
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - tied low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - tied low
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - tied low
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - tied low
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - tied low
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - tied low
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``D``, ``SI`` and ``SE`` tied low, ``CLK`` on ``clk_core``
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives every tied input of the group
+
+Each output drives a net of its own with no load. The spare flop is a
+clock sink like any other register, so the tree builder buffers it and an
+ECO that uses it needs no clock wire. With its clock tied it would count
+as an unclocked register in the flow's ``check_setup``. No kind has an
+active-low control, so no input is tied high. The spare flops are on no
+scan chain, and the scan checks leave them out by name.
+
+The groups stand on a grid over the area where each level's own cells are
+placed, the whole core in the tile and the spine below the tiles at the
+top. They are placed after global placement and scan stitching by
+``flow/common/spare_cells.tcl``, and the next detailed placement
+legalizes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Quantity
+     - Tile
+     - Top
+   * - area
+     - core, 150.34 x 59.40 um
+     - spine, 1,272.67 x 48.60 um (core width, from the core's bottom to
+       the highest row below the tiles)
+   * - grid
+     - 13 x 4, pitch 11.56 x 14.85 um
+     - 27 x 2, pitch 47.14 x 24.30 um
+   * - groups, cells
+     - 52, 416
+     - 54, 432
+   * - share of the finished level's cells
+     - 1.0% of 42,111 (``runs/014``)
+     - 1.0% of 42,594 (``runs/018``)
+   * - spare of each kind from any cell, within
+     - 15 um
+     - 38 um
+
+The count is 1% of each level's cells, one group for about 800 cells. The
+tile's pitch is about as tall as it is wide. The spine is only 48.6 um
+tall, so the top's grid has two rows and a wider pitch. A cell is at most
+half a pitch from a grid point in each direction, 13.2 um in the tile and
+35.7 um at the top in Manhattan distance, and the group's length of
+3.51 um and its legalization add the rest. The last row of the table is
+the worst case over every placed cell, measured in ``runs/020``.
+
+Each group is put on the free stretch of row nearest to its grid point,
+within half a pitch. It covers no fixed cell and no place without rows, so
+groups keep clear of the tile's slice columns, of the memories and of
+their halos. The tile's grid rows miss the rows of the slice columns, and
+every spare in the tile stands within 3.2 um of its grid point. At the top
+a group that falls on a memory moves beside it, and every spare stands
+within 8.7 um of its grid point. A group inside a lane's region joins that
+lane's group, like the buffers that repair adds.
+
+Cells are named ``spare_x<X>_y<Y>_<kind>``, where ``X`` and ``Y`` are the
+grid point in whole um with four digits, the same at both levels
+(``spare_x0077_y0023_nand2`` in the tile). The tie net is
+``spare_x<X>_y<Y>_tie`` and each output net ``<cell>_out``. The grid
+pitch and the name give the nearest group to a point. The proc
+``nearest_spare KIND X Y`` in ``flow/common/spare_cells.tcl`` returns the
+unused spare of that kind nearest to the point (X, Y) in um, by the cell's
+own place after legalization. A spare counts as used once its output net
+has a load.
+
+The logic spares, the ties and the tie nets are dont_touch, so repair
+neither sizes nor removes them, and odb refuses to connect or destroy them
+(ODB-0362, ODB-0369, ODB-0370). An ECO clears the flag on the spare and on
+its tie net before it rewires them. The flops are not dont_touch, because
+a dont_touch flop stops the tree builder. ``remove_dead_cells`` skips
+every spare by name. The final stage of each level stops unless every
+group is whole and every unused spare is still tied and dont_touch.
+
 Flow
 ~~~~
 
@@ -318,8 +428,9 @@ Flow
      - power grid and bump feed points
    * - ``top-place``
      - ``placed.odb``, ``reports/``
-     - global placement, scan stitching, port buffers, electrical and
-       setup repair, legalization and the timing reports at SS
+     - global placement, scan stitching, spare cells, port buffers,
+       electrical and setup repair, legalization and the timing reports
+       at SS
    * - ``top-cts``
      - ``cts.odb``, ``reports/cts_*``
      - trunk, taps, register trees, memory clock buffers, delay stages,

@@ -42,10 +42,11 @@ Stages
      - ``sliced.odb``, ``slice_sites.tsv``
      - estimate and accumulator flops placed and fixed in columns
    * - global placement
-     - ``global_place.tcl``, ``flow/common/scan_stitch.tcl``
+     - ``global_place.tcl``, ``flow/common/scan_stitch.tcl``,
+       ``flow/common/spare_cells.tcl``
      - ``global.odb``
      - timing- and routability-driven placement, scan chains stitched by
-       location
+       location, spare cells on a grid (floorplan manual, Spare cells)
    * - placement
      - ``place.tcl``
      - ``placed.odb``, ``reports/``
@@ -68,16 +69,18 @@ Stages
    * - last repair
      - ``eco.tcl``, ``flow/common/dead_cells.tcl``
      - ``eco.odb``, ``reports/eco_*``
-     - dead cells removed, input port buffers restored, setup and hold
-       repaired on extracted parasitics (margins 8 and 8 ps), detailed
-       placement, every signal net routed again, filler cells, extracted
-       again, setup repaired by LVT to SLVT swaps that keep every wire
+     - dead cells other than spares removed, input port buffers
+       restored, setup and hold repaired on extracted parasitics (margins
+       8 and 8 ps), detailed placement, every signal net routed again,
+       filler cells, extracted again, setup repaired by LVT to SLVT swaps
+       that keep every wire
    * - final
      - ``flow/common/final.tcl``, ``flow/common/gds.mk``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
        ``final.gds``
-     - supplies connected, netlist without physical cells, extracted
-       parasitics, GDS streamed by KLayout with the kit's cell layouts
+     - supplies connected, spare cells checked, netlist without physical
+       cells, extracted parasitics, GDS streamed by KLayout with the kit's
+       cell layouts
    * - views
      - ``views.tcl``
      - ``views/lane_tile.lef``, ``lane_tile_ss.lib``, ``lane_tile_ff.lib``,
@@ -354,5 +357,5 @@ these targets:
        row of its site, at ``SDFHx1`` or ``SDFHx2``
    * - scan
      - no plain flop left, four chains from ``scan_in[j]`` to
-       ``scan_out[j]`` through every scan flop, lengths within one, one
-       clock root in each chain
+       ``scan_out[j]`` through every scan flop but the spares, lengths
+       within one, one clock root in each chain

@@ -370,6 +370,27 @@ times capture.
 In functional mode ``scan_in`` has hold checks only and ``scan_out`` is not
 timed for setup, because scan data carries nothing there.
 
+Spare cells
+-----------
+
+The top and each tile hold groups of spare cells for metal-layer ECOs:
+an inverter, a buffer, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21`` and a scan
+flop, all LVT, with their inputs on the group's own ``TIELOx1`` and their
+outputs free. The spare flops are clocked by ``clk_core`` and are on no
+scan chain. Their kinds, count, spacing and names are given in the
+floorplan manual (Spare cells). The hand-off netlists hold them under
+names of the form ``spare_x0077_y0023_nand2``, the grid point in um and
+the kind, so that a spare near a point is found by name. In the tile
+every spare stands in all eight copies, and a change in the tile is made
+in all of them.
+
+An ECO on the databases finds the nearest unused spare of a kind with
+``nearest_spare`` (``flow/common/spare_cells.tcl``), clears dont_touch on
+the spare and on its tie net, moves its inputs from the tie to the new
+drivers and connects its output net to the new loads. The final stage of
+each level checks that every spare that is not in use is still whole and
+tied.
+
 Registers
 ---------
 

@@ -191,7 +191,7 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} { incr scan_flops }
+  if {[string match SDFH* $master] && ![string match spare_x* [$inst getName]]} { incr scan_flops }
   if {[regexp {^DFFH|^DFFL} $master]} { incr plain_flops }
 }
 if {$plain_flops} {

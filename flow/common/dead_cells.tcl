@@ -1,12 +1,14 @@
 # Cells whose outputs reach no load and no port are removed, repeatedly, so that a chain of
 # them goes too. Stitching leaves such a chain where synthesis tied a scan output low
-# through a buffer, and its net keeps the port's name.
+# through a buffer, and its net keeps the port's name. Spare cells have no loads until an ECO
+# uses them, so they are kept by name.
 proc remove_dead_cells {} {
   set block [ord::get_db_block]
   set removed 0
   while {1} {
     set dead {}
     foreach inst [$block getInsts] {
+      if {[string match spare_x* [$inst getName]]} continue
       set outputs 0
       set loads 0
       foreach iterm [$inst getITerms] {

@@ -11,6 +11,10 @@ if {[$block getName] ne $design} {
 
 # supplies of cells added since the grid
 global_connect
+
+source flow/common/spare_cells.tcl
+check_spare_cells
+
 write_db $out/final.odb
 write_def $out/final.def
 

@@ -57,7 +57,7 @@ define final_stream
 endef
 
 # hand-off views from the routed tile after its last repair
-$(FINAL_TILE)/final.sum: $(FINAL_TILE)/eco.odb flow/common/final.tcl flow/common/asap7.tcl $(FINAL_KIT)/rcx_patterns.rules FORCE
+$(FINAL_TILE)/final.sum: $(FINAL_TILE)/eco.odb flow/common/final.tcl flow/common/spare_cells.tcl flow/common/asap7.tcl $(FINAL_KIT)/rcx_patterns.rules FORCE
 	$(call checksum,$(filter-out FORCE,$^),)
 
 $(FINAL_TILE)/final.odb $(FINAL_TILE)/final.def $(FINAL_TILE)/final.v $(FINAL_TILE)/final.spef &: $(FINAL_TILE)/final.sum
@@ -72,7 +72,7 @@ $(FINAL_TILE)/final.gds: $(FINAL_TILE)/gds.sum
 	$(call final_stream,$(FINAL_TILE),lane_tile,$(FINAL_CELL_GDS),)
 
 # hand-off views from the routed top, once finished
-$(FINAL_TOP)/final.sum: $(FINAL_TOP)/finished.odb flow/common/final.tcl flow/common/asap7.tcl $(FINAL_KIT)/rcx_patterns.rules FORCE
+$(FINAL_TOP)/final.sum: $(FINAL_TOP)/finished.odb flow/common/final.tcl flow/common/spare_cells.tcl flow/common/asap7.tcl $(FINAL_KIT)/rcx_patterns.rules FORCE
 	$(call checksum,$(filter-out FORCE,$^),)
 
 $(FINAL_TOP)/final.odb $(FINAL_TOP)/final.def $(FINAL_TOP)/final.v $(FINAL_TOP)/final.spef &: $(FINAL_TOP)/final.sum

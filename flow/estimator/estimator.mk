@@ -92,7 +92,7 @@ $(TOP)/pdn.odb $(TOP)/power_sources.toml &: $(TOP)/pdn.sum
 
 # placement with the macros fixed, chains stitched after global placement
 $(TOP)/placed.sum: $(TOP)/pdn.odb FORCE
-	$(call top_checksum,$(TOP)/pdn.odb $(TOP_EARLY_LIB) flow/estimator/place.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
+	$(call top_checksum,$(TOP)/pdn.odb $(TOP_EARLY_LIB) flow/estimator/place.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl $(TOP_COMMON) constraints/estimator_func.sdc,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
 
 $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call top_stage,place,$(TOP_EARLY_ENV) $(TOP_OPENROAD) flow/estimator/place.tcl)

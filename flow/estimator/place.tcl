@@ -1,5 +1,6 @@
 source flow/common/asap7.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spare_cells.tcl
 tool_threads
 read_db build/estimator/pdn.odb
 read_asap7_liberty SS
@@ -87,6 +88,17 @@ proc adopt_new_cells {} {
   }
   puts "adopted by the lanes: $adopted cells"
 }
+
+# Spare groups over the spine below the tiles, 27 by 2. A group that falls in a lane's region
+# joins that lane, so that the legalizer leaves it there.
+set spine_top 0
+foreach row [$block getRows] {
+  set spine_top [expr {max($spine_top, [[$row getBBox] yMax])}]
+}
+set core [$block getCoreArea]
+place_spare_cells [list [$core xMin] [$core yMin] [$core xMax] $spine_top] 27 2 \
+  {inv buf nand2 nor2 aoi21 oai21 sdfh} [[$block findBTerm clk_core] getNet]
+adopt_new_cells
 
 # port buffers, electrical repair and setup repair
 # The case analysis on test_mode keeps buffer_ports and repair_design off its net, which

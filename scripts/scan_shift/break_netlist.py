@@ -7,7 +7,8 @@ source, target, pin, index = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv
 with open(source) as netlist:
     text = netlist.read()
 
-flops = list(re.finditer(r"^ SDFH\S+ (\\\S+|\S+) +\((.*?)\);", text, flags=re.M | re.S))
+flops = [flop for flop in re.finditer(r"^ SDFH\S+ (\\\S+|\S+) +\((.*?)\);", text, flags=re.M | re.S)
+         if not flop.group(1).startswith("spare_x")]
 if index >= len(flops):
     sys.exit(f"only {len(flops)} scan flops in {source}")
 flop = flops[index]

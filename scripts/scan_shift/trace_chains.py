@@ -326,7 +326,8 @@ def trace(connectivity, tile_chains):
             names = [f"{instance}/{pin}" for instance, pin in drivers] + ports
             failures.append(f"net {net} has {len(names)} drivers: {', '.join(names)}")
 
-    flops = [instance for instance, (master, _) in connectivity.module.instances.items() if scan_flop(master)]
+    flops = [instance for instance, (master, _) in connectivity.module.instances.items()
+             if scan_flop(master) and not instance.startswith("spare_x")]
     off_chain = [instance for instance in flops if instance not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
