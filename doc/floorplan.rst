@@ -377,7 +377,7 @@ tall, so the top's grid has two rows and a wider pitch. A cell is at most
 half a pitch from a grid point in each direction, 13.2 um in the tile and
 35.7 um at the top in Manhattan distance, and the group's length of
 3.51 um and its legalization add the rest. The last row of the table is
-the worst case over every placed cell, measured in ``runs/020``.
+the worst case over every placed cell, measured in ``runs/021``.
 
 Each group is put on the free stretch of row nearest to its grid point,
 within half a pitch. It covers no fixed cell and no place without rows, so

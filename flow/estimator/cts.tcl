@@ -339,10 +339,10 @@ puts "leaf buffers moved to their registers: $moved"
 
 # Each memory hangs on a leaf buffer of its own, a copy of the nearest leaf of its lane, so it
 # doesn't load that leaf with 25 fF a pin. The buffer goes 3 um out from the memory's pin edge,
-# past its halo. A memory holds its inputs for 50 ps after its clock at every corner, and hung
-# beside the leaf it was clocked 10 to 35 ps after the registers that feed it at FF, which cost
-# 1,773 hold buffers at this stage (runs/020). The copy is therefore driven from two levels of
-# the tree above the leaf, below the group's root, so that the memory's clock leads.
+# past its halo. A memory holds its inputs for 50 ps after its clock at every corner. Hung beside
+# the leaf, it was clocked with the registers that feed it or after them, and its inputs took
+# 1,773 of the 4,753 hold buffers of this stage (runs/020). The copy is therefore driven from two
+# levels of the tree above the leaf, below the group's root, so that the memory's clock leads.
 proc net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
