@@ -67,13 +67,16 @@ Stages
        repair on the global route's parasitics, antenna check, detailed
        route (stops on violations), filler cells
    * - last repair
-     - ``eco.tcl``, ``flow/common/dead_cells.tcl``
-     - ``eco.odb``, ``reports/eco_*``
-     - dead cells other than spares removed, input port buffers
-       restored, setup and hold repaired on extracted parasitics (margins
-       8 and 8 ps), detailed placement, every signal net routed again,
-       filler cells, extracted again, setup repaired by LVT to SLVT swaps
-       that keep every wire
+     - ``eco.tcl``, ``eco_swaps.tcl``, ``flow/common/extract.tcl``,
+       ``flow/common/eco_route.tcl``, ``flow/common/eco_route_finish.tcl``
+     - ``routed.spef``, ``eco_first_pass.odb``, ``eco_routed.odb``,
+       ``eco.odb``, ``reports/eco_*``
+     - routed tile extracted in a session of its own, dead cells other
+       than spares removed, input port buffers restored, setup and hold
+       repaired on the extracted parasitics (margins 8 and 8 ps, hold with
+       the LVT delay cells), new and resized cells legalized, only the nets
+       that the repair touched routed again, filler cells, extracted again,
+       setup repaired by LVT to SLVT swaps that keep every wire
    * - final
      - ``flow/common/final.tcl``, ``flow/common/gds.mk``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
@@ -111,18 +114,32 @@ It then measures the mean clock arrival behind every clock gate and puts a
 the mean of the ungated registers, until none does (``runs/014``).
 
 The last repair stage works on the extracted parasitics of the routed
-tile. An incremental global route in a new session gave the detailed router
-guides that missed the pins of untouched nets, and it stopped on them, so
-the stage removes every signal wire and routes the whole tile again, each
-net along the guide that the incremental global route kept for it. Routing
-every net again moves the slack of many paths, by up to 50 ps on the sum
-tree's paths in ``runs/014``, and keeping the wires of some nets while the
-router routes others among them broke the kept wires (``runs/012``,
-``runs/014``). The stage therefore extracts the routed tile once more and
-swaps the LVT cells of the worst paths to their SLVT twins, which have the
-same footprint and pins, so that no wire changes
-(``flow/common/flavor_swap.tcl``). A swap that takes hold below the lower of
-its value before and 2 ps is undone.
+tile and keeps every wire that its repair does not touch
+(``flow/common/eco_route.tcl``, shared with the top and with metal-only
+changes). A net whose pins changed, moved or are new loses its wire and is
+routed along the guide of the incremental global route. Every other net
+keeps its wire and its guide, and the detailed router takes the wire as
+initial routing, which its incremental mode routes around in its first
+three passes. The stage's log counts the nets routed and the nets that kept
+their wires, and the kept nets that the router's later repair passes
+changed.
+
+Three hazards shape the stage. Extraction rewrites every wire of the
+database that it runs on, in its own order and without the router's
+patches, so the parasitics of the routed tile come from a session of their
+own (``flow/common/extract.tcl``). Run after an extraction in the same
+session, the detailed router read every kept net as new shapes and counted
+466,289 violations at 30% of its first pass, the failure that stopped the
+attempts of ``runs/012``, ``runs/014`` and ``runs/017``. From its second
+incremental pass on, the router stopped on a pin of a newly routed net
+(``DRT-1231``), so only its first pass runs in the repair's session and its
+repair passes run in a session of their own on the saved result
+(``eco_route_finish.tcl``), in which every net has its wire. The flavor
+swaps then run in a third session (``eco_swaps.tcl``): the routed tile is
+extracted once more and the LVT cells of the worst paths are swapped to
+their SLVT twins, which have the same footprint and pins, so that no wire
+changes (``flow/common/flavor_swap.tcl``). A swap that takes hold below the
+lower of its value before and 2 ps is undone.
 
 The timing views are written from a copy of the functional SDC without
 ``set_driving_cell``, because ``write_timing_model`` folds the port's driver

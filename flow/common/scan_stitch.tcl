@@ -1,17 +1,26 @@
-# chains by location: a snake over vertical stripes, west to east, cut into equal parts
-proc stitch_scan_chains {flops scan_enable scan_inputs scan_outputs stripe_width} {
+# Chains by location: a snake over vertical stripes, west to east, cut into equal parts. With
+# by_clock, the flops of each clock net (the free clock, then each gate's) form one stretch of
+# the order, so that a shift path seldom runs between two gated branches. Stitched by location
+# alone, the top's shift paths between register file banks took 3,081 of its 5,178 scan hold
+# buffers in runs/020, since its gated banks arrive up to 80 ps apart at FF.
+proc stitch_scan_chains {flops scan_enable scan_inputs scan_outputs stripe_width {by_clock 0}} {
   set block [ord::get_db_block]
   set core_left [[$block getCoreArea] xMin]
-  set keyed {}
+  set clocks {}
   foreach flop $flops {
+    set clock [expr {$by_clock ? [[[$flop findITerm CLK] getNet] getName] : ""}]
     lassign [$flop getLocation] x y
     set stripe [expr {($x - $core_left) / $stripe_width}]
     set height [expr {$stripe % 2 ? -$y : $y}]
-    lappend keyed [list $stripe $height $x $flop]
+    dict lappend clocks $clock [list $stripe $height $x $flop]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lindex $entry 3
-  }]
+  set ordered {}
+  foreach clock [lsort -dictionary [dict keys $clocks]] {
+    set keyed [dict get $clocks $clock]
+    lappend ordered {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+      lindex $entry 3
+    }]
+  }
 
   set enable_net [[$block findBTerm $scan_enable] getNet]
   foreach flop $ordered {

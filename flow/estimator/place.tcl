@@ -47,7 +47,7 @@ if {$scan_flops != [llength $core_flops] + [llength $fabric_flops]} {
 }
 set core_chains [stitch_scan_chains $core_flops scan_en \
   {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} \
-  {scan_out[32] scan_out[33] scan_out[34] scan_out[35]} [expr {20 * [$block getDbUnitsPerMicron]}]]
+  {scan_out[32] scan_out[33] scan_out[34] scan_out[35]} [expr {20 * [$block getDbUnitsPerMicron]}] 1]
 set fabric_chains [stitch_scan_chains $fabric_flops scan_en {scan_in[36]} {scan_out[36]} \
   [expr {20 * [$block getDbUnitsPerMicron]}]]
 
