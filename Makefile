@@ -256,6 +256,7 @@ clean-tile:
 include flow/estimator/estimator.mk
 include flow/common/gds.mk
 include scripts/checks.mk
+include scripts/baseline.mk
 
 # CI holds the top's floorplan to its targets. The tile is placed and its early views written
 # first, in their own make run, because the floorplan's checksum reads the tile's abstract.

@@ -72,6 +72,17 @@ switch $::env(BREAK) {
     place_pin -pin_name {cap3_word[4]} -layer $layer -location $first_centre -pin_size $size
     puts "moved [$east getName] 6 um east, swapped cap3_word\[3\] and cap3_word\[4\]"
   }
+  tile_clocks {
+    # every tile's clock pin left open
+    set opened 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "lane_tile"} {
+        [$inst findITerm clk_core] disconnect
+        incr opened
+      }
+    }
+    puts "clock pins of $opened tiles disconnected"
+  }
   default {
     error "unknown BREAK $::env(BREAK)"
   }

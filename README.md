@@ -94,6 +94,7 @@ the project's sign-off: only its verdict SIGNOFF PASS signs the design off.
     make handoff         # hand-off views of the top into build/handoff
     make checks          # the project's own checks on the final databases
     make checks-bad      # each own check on a damaged input, which it must fail
+    make top-baseline BASELINE_BUILD=... BASELINE_DIR=...   # hold buffers, cells, clock arrivals of the top
     make signoff-lane-tile signoff-estimator SIGNOFF_JOBS=6
     make release-lane-tile release-estimator SIGNOFF_JOBS=6   # the release bars
 
