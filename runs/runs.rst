@@ -207,6 +207,15 @@ routing.
      - 0
      - 0 (router), DRC and LVS pass; SIGNOFF PASS at both levels
      - top cells 5,784.8 um2, tile cells 5,593.8 um2
+   * - 020
+     - estimator
+     - release 1.0 (``ae0fa2d``) built again through its last repair and measured: hold buffers by path class, cells by kind, clock arrival histograms
+     - +8.8 ps
+     - 0
+     - +2.9 ps at FF
+     - not recorded
+     - 0 (router)
+     - 42,600 cells before finish, 5,785.2 um2, of them 10,141 hold buffers
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),

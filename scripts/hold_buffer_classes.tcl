@@ -135,7 +135,8 @@ proc clock_delays {text} {
 }
 
 # counts by class and stage, and each class's worst endpoint
-set stages [lsort -unique [lmap row $rows {lindex $row 1}]]
+set present [lsort -unique [lmap row $rows {lindex $row 1}]]
+set stages [lmap label {cts route eco} {expr {$label in $present ? $label : [continue]}}]
 set file [open_table $::env(HOLD_CLASSES) hold_buffer_classes.tcl]
 set report [open $::env(HOLD_PATHS) w]
 puts $file "class\t[join [lmap label $stages {string cat "buffers, " $label}] \t]\tendpoints\tworst endpoint\tstartpoint\tslack ps\tlaunch clock ps\tcapture clock ps\tmean startpoint arrival ps\tmean capture clock ps"

@@ -67,7 +67,7 @@ figures and pictures, so each figure below is also that run's.
 | Tile latency | at most 10 cycles | 6 cycles (feed register to variance register), asserted in every tile bench run on the RTL (`bench`) and on the final netlist (`gatesim`) | `runs/014` | `9e1959d` |
 | Access time | at most 16 core cycles | 11 in the RTL; every access of every top bench test read 10 to 12 (the bench's figure can read up to 2 high), on the RTL and on the final netlists (`bench`, `gatesim`) of `runs/017`; every test passes the bound on the final netlist of `runs/018` | `runs/017`, `runs/018` | `9d52a87` |
 | Tile size | about 26,000 cells (first estimate), at most 52,000 | 38,590 at synthesis, 42,111 placed | `runs/014` | `9e1959d` |
-| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 42,594 placed, after 589 hold buffers inserted at routing and 4,799 in the last repair | `runs/018` | `7fb2f0b` |
+| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 42,594 placed, of them 10,141 hold buffers (4,753 from the tree stage, 589 from routing, 4,799 from the last repair) | `runs/018`, `runs/020` | `7fb2f0b` |
 | Whole block | about 224,000 placed cells (first estimate) | 379,482 placed (eight tiles and the top) | `runs/014`, `runs/018` | `7fb2f0b` |
 | Tile utilization | 58% at the start | 58.25% at the floorplan, 63.0% finished | `runs/014` | `9e1959d` |
 | Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/018` | `7fb2f0b` |
