@@ -19,6 +19,7 @@ set kinds {
   repair "repair buffers"
   hold "hold buffers"
   ties "ties"
+  spares "spare cells and their ties"
   taps "tap cells"
   fill "fill and decap"
   tiles "tile macros (lane_tile)"
@@ -43,6 +44,11 @@ proc kind_of {inst} {
   switch -- $type {
     CORE_WELLTAP { return taps }
     CORE_SPACER { return fill }
+  }
+  if {[string match spare_x* $name]} {
+    return spares
+  }
+  switch -- $type {
     CORE_TIEHIGH - CORE_TIELOW { return ties }
   }
   if {[regexp {(^|/)hold[0-9]+$} $name]} {
@@ -119,11 +125,11 @@ foreach {kind title} $kinds {
   puts $file [format "%s\t%d\t%.2f" $title [entry $counts $kind] [entry $areas $kind]]
   switch -- $kind {
     ties {
-      puts $file [format "cells of the layout check's count (rows above)\t%d\t%.2f" $own $own_area]
+      puts $file [format "cells of the layout check's count (rows above), spares aside\t%d\t%.2f" $own $own_area]
     }
     fill {
-      set placed [expr {$own + [entry $counts taps] + [entry $counts fill]}]
-      set placed_area [expr {$own_area + [entry $areas taps] + [entry $areas fill]}]
+      set placed [expr {$own + [entry $counts spares] + [entry $counts taps] + [entry $counts fill]}]
+      set placed_area [expr {$own_area + [entry $areas spares] + [entry $areas taps] + [entry $areas fill]}]
       puts $file [format "own placed cells with taps and fill\t%d\t%.2f" $placed $placed_area]
     }
   }

@@ -28,11 +28,12 @@ if {![dict exists $macros tiles] || ![dict exists $macros memories]} {
   error "no tile or no memory in $::env(BASELINE_DB)"
 }
 
-# The repair names its buffers hold<n>, behind the hierarchy of the net that it buffers.
+# The repair names its buffers and delay cells hold<n>, behind the hierarchy of the net that it
+# buffers.
 set buffers {}
 foreach inst [$block getInsts] {
   if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
-    if {![string match BUF* [master_of $inst]]} {
+    if {![regexp {^(BUF|HB)} [master_of $inst]]} {
       error "[$inst getName] is a [master_of $inst], not a buffer"
     }
     lappend buffers [$inst getName]
