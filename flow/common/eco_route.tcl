@@ -175,12 +175,12 @@ proc eco_route {design stage args} {
   puts "eco route: [llength $changed] cells changed or added, [llength $routed] nets to route ($unwired of them unchanged but routed again by the global router), [llength $kept] nets keep their wires"
 
   # The detailed router's first three passes, in its incremental mode, route only the nets
-  # without wires. From its second pass on, a net routed in the first can end on a pass's
-  # border at a pin whose access point lies outside it, and the router stops (DRT-1231 on a
-  # register's D pin in the tile, on an SE pin in the top). The first pass therefore runs alone
-  # here, and the router's repair passes run in a session of their own on its result, in which
-  # every net has its wire.
-  detailed_route -output_drc build/$design/reports/${stage}_first_pass_drc.rpt -verbose 1 -droute_end_iter 0
+  # without wires, and its first pass runs here. Its repair passes run in a session of their
+  # own on the saved result. Both take the access points stored in the database
+  # (-no_pin_access), which the kept wires end on. With access points computed anew, the
+  # repair passes took up kept nets whose wires ended off every new access point in their
+  # pass, and stopped (DRT-1231 on register D and SE pins in the tile and the top).
+  detailed_route -output_drc build/$design/reports/${stage}_first_pass_drc.rpt -verbose 1 -droute_end_iter 0 -no_pin_access
   write_db build/$design/${stage}_first_pass.odb
   set file [open build/$design/${stage}_kept.tcl w]
   puts $file [list set eco_fill $eco_fill]
@@ -190,12 +190,63 @@ proc eco_route {design stage args} {
 }
 
 # The repair passes on the first pass's result, with the kept wires counted against their
-# signatures from before the change.
+# signatures from before the change. The router can still stop on a register's pin without an
+# access point (DRT-1231, seen on D and SE pins from its third pass on). The nets of that cell,
+# its clock aside, then lose their wires, and the passes run again in a new session on the first
+# pass's result, since the router's state after an error is not reused. The help's remedy for
+# DRT-1231 in an ECO is the same.
 proc eco_route_finish {design stage} {
   global eco_fill eco_routed eco_signatures
   set block [ord::get_db_block]
   source build/$design/${stage}_kept.tcl
-  detailed_route_clean $design $stage
+  set reroute_file build/$design/${stage}_reroute.txt
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+  if {!$attempt} {
+    file delete $reroute_file
+  } else {
+    set file [open $reroute_file]
+    set forced [split [string trim [read $file]] \n]
+    close $file
+    foreach name $forced {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict unset eco_signatures $name
+    }
+    puts "eco route: attempt $attempt, [llength $forced] nets at cells without access routed again"
+  }
+
+  set log build/$design/logs/${stage}_repair_passes_$attempt.log
+  file mkdir [file dirname $log]
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route_clean $design $stage -no_pin_access} message]
+  utl::teeFileEnd
+  if {$failed} {
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins] || $attempt >= 3} {
+      error $message
+    }
+    set file [open $reroute_file a]
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco route: no pin $pin"
+      }
+      foreach cell_pin [[$iterm getInst] getITerms] {
+        set net [$cell_pin getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        puts $file [$net getName]
+      }
+      puts "eco route: $pin has no access point, the nets of its cell are routed again"
+    }
+    close $file
+    set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+    exec [info nameofexecutable] -no_init -no_splash -threads [tool_threads] -exit $::eco_script >@ stdout 2>@ stderr
+    exit 0
+  }
 
   set moved {}
   dict for {name signature} $eco_signatures {

@@ -1,10 +1,10 @@
 # Detailed route with its violations counted from the router's own report. A violation stops
 # the stage, with the database kept for a look at it.
-proc detailed_route_clean {design stage} {
+proc detailed_route_clean {design stage args} {
   set reports build/$design/reports
   set drc_report $reports/${stage}_drc.rpt
   file delete -force $drc_report build/$design/$stage.failed.odb
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 {*}$args
   set violations 0
   if {[file exists $drc_report]} {
     set drc [open $drc_report]
