@@ -176,11 +176,9 @@ proc eco_route {design stage args} {
 
   # The detailed router's first three passes, in its incremental mode, route only the nets
   # without wires, and its first pass runs here. Its repair passes run in a session of their
-  # own on the saved result. Both take the access points stored in the database
-  # (-no_pin_access), which the kept wires end on. With access points computed anew, the
-  # repair passes took up kept nets whose wires ended off every new access point in their
-  # pass, and stopped (DRT-1231 on register D and SE pins in the tile and the top).
-  detailed_route -output_drc build/$design/reports/${stage}_first_pass_drc.rpt -verbose 1 -droute_end_iter 0 -no_pin_access
+  # own on the saved result, since in one session they stopped on a pin without an access
+  # point in the pass's area (DRT-1231 on register D and SE pins of the tile and the top).
+  detailed_route -output_drc build/$design/reports/${stage}_first_pass_drc.rpt -verbose 1 -droute_end_iter 0
   write_db build/$design/${stage}_first_pass.odb
   set file [open build/$design/${stage}_kept.tcl w]
   puts $file [list set eco_fill $eco_fill]
@@ -190,20 +188,22 @@ proc eco_route {design stage args} {
 }
 
 # The repair passes on the first pass's result, with the kept wires counted against their
-# signatures from before the change. The router can still stop on a register's pin without an
-# access point (DRT-1231, seen on D and SE pins from its third pass on). The nets of that cell,
-# its clock aside, then lose their wires, and the passes run again in a new session on the first
-# pass's result, since the router's state after an error is not reused. The help's remedy for
-# DRT-1231 in an ECO is the same.
+# signatures from before the change. The router's repair passes take up kept nets beside a
+# violation, and a kept wire can end off every access point that the router computes in this
+# session. It then stops on that pin (DRT-1231). The nets of that cell, its clock aside, lose
+# their wires, and the passes run again in a new session on the first pass's result, since the
+# router's state after an error is not reused (the help's remedy for DRT-1231 in an ECO). If
+# that fails too, every signal net loses its wire and is routed along its guide, as the last
+# repair of release 1.0 did, and the log says so.
 proc eco_route_finish {design stage} {
   global eco_fill eco_routed eco_signatures
   set block [ord::get_db_block]
   source build/$design/${stage}_kept.tcl
   set reroute_file build/$design/${stage}_reroute.txt
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
-  if {!$attempt} {
+  if {$attempt == 0} {
     file delete $reroute_file
-  } else {
+  } elseif {$attempt == 1} {
     set file [open $reroute_file]
     set forced [split [string trim [read $file]] \n]
     close $file
@@ -214,36 +214,50 @@ proc eco_route_finish {design stage} {
       }
       dict unset eco_signatures $name
     }
-    puts "eco route: attempt $attempt, [llength $forced] nets at cells without access routed again"
+    puts "eco route: attempt 1, [llength $forced] nets at cells without access routed again"
+  } else {
+    foreach net [signal_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set eco_signatures [dict create]
+    puts "eco route: attempt 2, the wire-keeping route failed, every signal net routed again along its guide"
   }
 
   set log build/$design/logs/${stage}_repair_passes_$attempt.log
   file mkdir [file dirname $log]
   utl::teeFileBegin $log
-  set failed [catch {detailed_route_clean $design $stage -no_pin_access} message]
+  set failed [catch {detailed_route_clean $design $stage} message]
   utl::teeFileEnd
   if {$failed} {
+    if {$attempt >= 2} {
+      error $message
+    }
     set file [open $log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
     close $file
-    if {![llength $pins] || $attempt >= 3} {
-      error $message
-    }
-    set file [open $reroute_file a]
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        error "eco route: no pin $pin"
+    set next 2
+    if {$attempt == 0 && [llength $pins]} {
+      set next 1
+      set file [open $reroute_file w]
+      foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+          error "eco route: no pin $pin"
+        }
+        foreach cell_pin [[$iterm getInst] getITerms] {
+          set net [$cell_pin getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+          puts $file [$net getName]
+        }
+        puts "eco route: $pin has no access point, the nets of its cell are routed again"
       }
-      foreach cell_pin [[$iterm getInst] getITerms] {
-        set net [$cell_pin getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        puts $file [$net getName]
-      }
-      puts "eco route: $pin has no access point, the nets of its cell are routed again"
+      close $file
     }
-    close $file
-    set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+    puts "eco route: repair passes failed ($message), attempt $next in a new session"
+    set ::env(ECO_ATTEMPT) $next
     exec [info nameofexecutable] -no_init -no_splash -threads [tool_threads] -exit $::eco_script >@ stdout 2>@ stderr
     exit 0
   }

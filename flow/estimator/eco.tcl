@@ -66,11 +66,12 @@ report_worst_slack -min
 report_tns -min
 
 # Repair works on the extracted parasitics, and nets that it changes get the placement
-# estimate. Only those nets are routed again, so the margins cover their wire alone, as in the
-# tile's last repair.
+# estimate. Only those nets are routed again, but the hold margin stays the one that covered
+# routing every net again (runs/018), which the stage falls back to if its wire-keeping route
+# fails.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_gate_cloning
 allow_delay_cells
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 16
 adopt_new_cells
 eco_route estimator eco -max_displacement {200 100}
