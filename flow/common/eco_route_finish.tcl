@@ -1,0 +1,11 @@
+source flow/common/asap7.tcl
+source flow/common/routing.tcl
+source flow/common/eco_route.tcl
+tool_threads
+set eco_script [info script]
+set design $::env(ECO_DESIGN)
+set stage $::env(ECO_STAGE)
+read_db build/$design/${stage}_first_pass.odb
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+eco_route_finish $design $stage
+write_db build/$design/${stage}_routed.odb
