@@ -216,6 +216,24 @@ routing.
      - not recorded
      - 0 (router)
      - 42,600 cells before finish, 5,785.2 um2, of them 10,141 hold buffers
+   * - 021
+     - lane_tile with spare cells; estimator with spare cells through its tree
+     - tile: sign-off (flow of ``c3ec74e``); top: clock tree on early views
+     - tile +4.9 ps, top +1.2 ps (tree)
+     - 0 (tile)
+     - tile +6.8 ps at FF, top +2.3 ps (tree)
+     - 0
+     - 0 (router), DRC and LVS pass; tile SIGNOFF PASS
+     - tile utilization 63.6% finished, 416 spares; top 432 spares
+   * - 022
+     - lane_tile and estimator
+     - last repair with kept wires tried on the databases of ``runs/020``; spare buffer routed on a scratch tile of ``runs/021``
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - proof: 0 (router), 3 nets routed, 42,572 kept
+     - not recorded
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
