@@ -223,6 +223,7 @@ proc eco_route_finish {design stage} {
       }
     }
     set eco_signatures [dict create]
+    set eco_routed [llength [signal_nets]]
     puts "eco route: attempt 2, the wire-keeping route failed, every signal net routed again along its guide"
   }
 

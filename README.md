@@ -20,33 +20,29 @@ memories and common logic. The tile's own picture is in
 
 ## Status
 
-Both levels are signed off, and one `make signoff` from an empty `build/`
-rebuilds them: on commit `0b3819c` it ran from the first synthesis to the
-end of the top's sign-off in 6,143 s (1 h 42 min) and gave SIGNOFF PASS at
-both levels with every own check passing, on a database equal to the one
-of `runs/014` and `runs/018` (every figure that sign-off records and every
-routed picture the same; `runs/019`). `make handoff` then built every view
-in 308 s.
+Release 1.0 (commit `0b3819c`, below) is the signed-off release: one
+`make signoff` from an empty `build/` on that commit gives SIGNOFF PASS at
+both levels with every own check passing (`runs/019`).
 
-* tile (`lane_tile`): **SIGNOFF PASS**, 27 checks passed (`runs/014`; 26
-  with the lock check not applicable in the clean clone of `runs/019`), and
-  `signoff run --release` gave SIGNOFF PASS with 28 checks on the same
-  database (`runs/016`; 27 in `runs/019`). Setup +3.7 ps at SS, hold +6.4 ps at
-  FF, clock slew 17.8 ps, static drop 0.41%.
-* top (`estimator`): **SIGNOFF PASS**, 30 checks passed (`runs/018`; 29
-  in `runs/019`, lock not applicable).
-  Setup +8.8 ps at SS, hold +2.9 ps at FF, port skew 12.1 ps at SS against
-  44.4, clock slew 26.9 ps at TT, slew 303.6 ps against 320, static drop
-  1.81%. The last repair now balances the clock tree again on the routed
-  top's extraction, which took the late east lanes back in line.
-* own checks: `check-scan` (41 chains), `check-four-state`, `check-slice`,
-  `check-layout` and `check-flat-timing` pass on the final databases
-  (`runs/018`, `runs/019`).
+The flow on `main` is not signed off at the top. It adds spare cells at
+both levels, hold repair with the kit's delay cells, memories clocked
+ahead of their lane registers, scan chains stitched by clock net at the
+top, and last repairs that keep every wire they do not touch. Its one
+build so far (`runs/023`, Release 1.1 candidate below) gave:
 
-Not signed off: the mutant survivors that the top bench cannot reach
-stand in `signoff/pending` (Release 1.0 below). The top's last repair
-routes every net again after its repairs; hold kept +3.25 ps through it
-(`runs/018`, `runs/019`), but nothing in the flow holds it there.
+* tile (`lane_tile`): **SIGNOFF PASS**, 26 checks passed (lock not
+  applicable in the clone). Its last repair kept 41,609 of 42,139 wires.
+  Setup +5.9 ps at SS, hold +7.8 ps at FF, equal to the last repair's own
+  figures.
+* top (`estimator`): **not signed off**. Hold misses by 1.35 ps at FF on
+  one tile output into lane 1's updater, because its last repair fell back
+  to routing every net after its kept-wire route stopped twice on pins
+  without access (DRT-1231). The top's hold buffers fell from 10,141 to
+  1,958 and its own cells from 42,594 to 34,480.
+* own checks: `check-flat-timing` fails (setup -35.3 ps at SS into tile
+  7's reset register); the others are given in `runs/023`.
+
+Each open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -170,6 +166,36 @@ Open items of `signoff/pending`, one line each:
 
 * `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
+
+## Release 1.1 (candidate, not released)
+
+Release 1.1 is to make the block ready for a late functional fix: spare
+cells at both levels, a last repair that keeps its wires, and the top's
+hold buffers recovered at their cause (`runs/020` records release 1.0's
+baseline). Its one build so far is `runs/023`: one `make signoff
+THREADS=6 TOP_THREADS=12 SIGNOFF_JOBS=9` from an empty `build/` on a clean
+clone of `7c6007f`, fast-forwarded to `a67d31c` before either last repair
+ran, because `7c6007f` had emptied one stage script. The top is not signed
+off, and handoff and the release bars were not run on it.
+
+| Target of 1.1 | Release 1.0 | Candidate | Run |
+|---|---|---|---|
+| top hold buffers, routing and last repair, at most 1,500 | 5,388 (589 and 4,799; 4,753 more at the tree) | 1,567 (60 and 1,507; 391 more at the tree), **missed** | `runs/020`, `runs/023` |
+| top own placed cells without spares, at most 39,000 | 42,594 | 34,480 | `runs/020`, `runs/023` |
+| tile placed cells without spares, no worse than 1.0 | 42,111 | 41,915 (42,331 with 416 spares) | `runs/014`, `runs/023` |
+| spare cells at both levels | none | tile 416 in 52 groups, top 432 in 54 groups | `runs/021`, `runs/023` |
+| last repair is the wire-keeping stage | no | tile: yes, 41,609 of 42,139 wires kept; top: **no**, fell back to routing every net | `runs/022`, `runs/023` |
+| sign-off within 2 ps of the last repair's figures | | tile: setup +5.866 against +5.87 ps, hold +7.772 against +7.77 ps; top: hold -1.351 against -1.35 ps | `runs/023` |
+| ECO stage's proof with a spare buffer | | 3 nets routed, 42,394 kept, 3 kept nets changed; no layer below M1 changed (`check-gds-layers`), which fails on a moved cell | `runs/022` |
+| SIGNOFF PASS at both levels | both | tile PASS; top FAIL on hold at FF (-1.35 ps) | `runs/023` |
+| power at TT no higher than 313.9 mW | 313.9 mW | tile 23.9 mW (23.7); top given in `runs/023` | `runs/023` |
+
+Open items of `signoff/pending` for 1.1, one line each:
+
+* `estimator:slack:hold/*/FF`: -1.351 ps on `gen_lane[1].u_tile/var_square[15]` into lane 1's updater, after the top's last repair routed every net again
+* `top_last_repair_kept_wires`: the top's kept-wire route stopped twice on DRT-1231 and fell back to routing every net
+* `top_hold_buffers`: 1,567 hold buffers at routing and the last repair against 1,500
+* `check-flat-timing`: setup -35.3 ps at SS into tile 7's reset register, not analysed
 
 ## Layout of the repository
 
