@@ -387,9 +387,15 @@ in all of them.
 An ECO on the databases finds the nearest unused spare of a kind with
 ``nearest_spare`` (``flow/common/spare_cells.tcl``), clears dont_touch on
 the spare and on its tie net, moves its inputs from the tie to the new
-drivers and connects its output net to the new loads. The final stage of
-each level checks that every spare that is not in use is still whole and
-tied.
+drivers and connects its output net to the new loads, and routes the
+change with the last repair's stage (``flow/common/eco_route.tcl``), which
+keeps every other wire (``make tile-eco-proof``). The final stage of each
+level checks that every spare that is not in use is still whole and tied.
+
+Release 1.0 has no spare cells. They come with the flow of release 1.1,
+which is not released: its candidate build signs off the tile but not the
+top (``runs/023``), and the hand-off views and figures of these notes are
+release 1.0's until it is.
 
 Registers
 ---------

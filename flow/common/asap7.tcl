@@ -24,6 +24,20 @@ proc read_asap7_liberty {corner} {
   }
 }
 
+# slow and fast corners in one session, for repair
+proc read_asap7_corners {} {
+  global platform_dir vt_flavors
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach vt $vt_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+      }
+    }
+  }
+}
+
 proc set_asap7_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl

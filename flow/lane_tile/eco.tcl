@@ -8,15 +8,7 @@ read_db build/lane_tile/routed.odb
 puts "dead cells removed: [remove_dead_cells]"
 
 # slow and fast corners, each timed with the extracted parasitics
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-    }
-  }
-}
+read_asap7_corners
 set ::clock_tree_built 1
 read_sdc constraints/lane_tile_func.sdc
 set_propagated_clock [all_clocks]

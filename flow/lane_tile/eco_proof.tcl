@@ -9,15 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir build/eco_proof/reports
 
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-    }
-  }
-}
+read_asap7_corners
 read_spef -corner SS build/lane_tile/final.spef
 read_spef -corner FF build/lane_tile/final.spef
 set ::clock_tree_built 1

@@ -3,15 +3,7 @@ source flow/common/flavor_swap.tcl
 tool_threads
 read_db build/lane_tile/eco_routed.odb
 
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-    }
-  }
-}
+read_asap7_corners
 set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -4,15 +4,7 @@ tool_threads
 read_db build/lane_tile/cts.odb
 
 # slow and fast corners, both loaded for repair only
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-    }
-  }
-}
+read_asap7_corners
 set ::clock_tree_built 1
 read_sdc constraints/lane_tile_func.sdc
 set_propagated_clock [all_clocks]
