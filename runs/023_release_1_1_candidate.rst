@@ -140,6 +140,22 @@ repair, most of them inside the register file.
 Sign-off and checks
 -------------------
 
+Own checks on the final databases (``make checks``, beside the top's
+sign-off):
+
+.. code-block:: text
+
+   PASS slice: 1280 sliced flops, 1280 exactly on site, 0 within one row
+   PASS four-state: 10 control outputs known after reset, 1153 scan enable nets low, 79 s
+   PASS check-layout: 165 s
+   FAIL flat func SS: setup wns -35.3 ps, tns -70.4 ps, hold wns 3.6 ps, tns 0.0 ps between registers: setup wns -35.3 ps
+   FAIL flat func FF: setup wns 244.3 ps, tns 0.0 ps, hold wns -5.8 ps, tns -7.9 ps between registers: hold wns -5.8 ps
+   PASS check-scan: 41 chains, 1222 s
+
+The flat setup miss ends at ``gen_lane[7].u_tile/reset``, and the tiles'
+clock pins arrive over 400.6 to 438.2 ps at SS; neither flat miss was
+analysed.
+
 TOP_SIGNOFF
 
 Open

@@ -39,8 +39,9 @@ build so far (`runs/023`, Release 1.1 candidate below) gave:
   to routing every net after its kept-wire route stopped twice on pins
   without access (DRT-1231). The top's hold buffers fell from 10,141 to
   1,958 and its own cells from 42,594 to 34,480.
-* own checks: `check-flat-timing` fails (setup -35.3 ps at SS into tile
-  7's reset register); the others are given in `runs/023`.
+* own checks: `check-slice`, `check-four-state`, `check-layout` and
+  `check-scan` (41 chains) pass; `check-flat-timing` fails (setup -35.3 ps
+  at SS into tile 7's reset register, hold -5.8 ps at FF between registers).
 
 Each open item stands in `signoff/pending`.
 
@@ -195,7 +196,7 @@ Open items of `signoff/pending` for 1.1, one line each:
 * `estimator:slack:hold/*/FF`: -1.351 ps on `gen_lane[1].u_tile/var_square[15]` into lane 1's updater, after the top's last repair routed every net again
 * `top_last_repair_kept_wires`: the top's kept-wire route stopped twice on DRT-1231 and fell back to routing every net
 * `top_hold_buffers`: 1,567 hold buffers at routing and the last repair against 1,500
-* `check-flat-timing`: setup -35.3 ps at SS into tile 7's reset register, not analysed
+* `check-flat-timing`: setup -35.3 ps at SS into tile 7's reset register and hold -5.8 ps at FF between registers, not analysed
 
 ## Layout of the repository
 
