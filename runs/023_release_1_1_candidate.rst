@@ -156,7 +156,24 @@ The flat setup miss ends at ``gen_lane[7].u_tile/reset``, and the tiles'
 clock pins arrive over 400.6 to 438.2 ps at SS; neither flat miss was
 analysed.
 
-TOP_SIGNOFF
+The whole run took 8,592 s (03:35 to 05:58 UTC). The top's sign-off:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1661 s
+           fail slew/func/TT: 108.43 ps (at most 60), u_register_file/gen_bank[7].stats_first[0]$_DFF_P_/CLK; 4 of 6077 pins over
+   FAIL  slack        37 of 39 items passed, 1214 s
+           fail hold/func/FF: -0.001351 ns (at least 0), gen_lane[1].u_tile/var_square[15] to gen_lane[1].u_lane/u_updater/sample_square[15]$_DFF_P_/D; 1 of 20165 endpoints miss, by 0.001351 ns in all
+   PASS  ir           2 of 2 items passed, 2330 s
+   PASS  routing      5 of 5 items passed, 2494 s
+   SIGNOFF FAIL estimator (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, faults, record
+
+Setup is +3.441 ps at SS and hold -1.351 ps at FF, equal to the last
+repair's own +3.44 and -1.35 ps. Power is 314.4 mW at TT on the workload
+run (313.9 mW in release 1.0), static drop 1.82%, port skew 20.3 ps, and
+the layout check counts 34,912 placed cells with the spares. The clock
+slew miss is on the leaf of bank 7's gated registers, the pin of
+``runs/017``, and was not analysed.
 
 Open
 ----

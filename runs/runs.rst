@@ -234,6 +234,15 @@ routing.
      - 0
      - proof: 0 (router), 3 nets routed, 42,572 kept
      - not recorded
+   * - 023
+     - lane_tile and estimator
+     - one ``make signoff`` from an empty ``build/`` (``7c6007f``, fast-forwarded to ``a67d31c``), 8,592 s; tile SIGNOFF PASS, top SIGNOFF FAIL (hold, clock slew)
+     - tile +5.9 ps, top +3.4 ps
+     - 0
+     - tile +7.8 ps, top -1.35 ps at FF
+     - 0
+     - 0 (router), DRC and LVS pass at both levels
+     - top 34,480 own cells without spares, 1,958 hold buffers; tile 41,915 without spares
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),

@@ -34,10 +34,11 @@ build so far (`runs/023`, Release 1.1 candidate below) gave:
   applicable in the clone). Its last repair kept 41,609 of 42,139 wires.
   Setup +5.9 ps at SS, hold +7.8 ps at FF, equal to the last repair's own
   figures.
-* top (`estimator`): **not signed off**. Hold misses by 1.35 ps at FF on
-  one tile output into lane 1's updater, because its last repair fell back
-  to routing every net after its kept-wire route stopped twice on pins
-  without access (DRT-1231). The top's hold buffers fell from 10,141 to
+* top (`estimator`): **SIGNOFF FAIL**, 27 checks passed. Hold misses by
+  1.35 ps at FF on one tile output into lane 1's updater, because its last
+  repair fell back to routing every net after its kept-wire route stopped
+  twice on pins without access (DRT-1231), and clock slew reads 108.4 ps
+  at TT against 60 on 4 pins behind bank 7's clock gate. The top's hold buffers fell from 10,141 to
   1,958 and its own cells from 42,594 to 34,480.
 * own checks: `check-slice`, `check-four-state`, `check-layout` and
   `check-scan` (41 chains) pass; `check-flat-timing` fails (setup -35.3 ps
@@ -188,8 +189,9 @@ off, and handoff and the release bars were not run on it.
 | last repair is the wire-keeping stage | no | tile: yes, 41,609 of 42,139 wires kept; top: **no**, fell back to routing every net | `runs/022`, `runs/023` |
 | sign-off within 2 ps of the last repair's figures | | tile: setup +5.866 against +5.87 ps, hold +7.772 against +7.77 ps; top: hold -1.351 against -1.35 ps | `runs/023` |
 | ECO stage's proof with a spare buffer | | 3 nets routed, 42,394 kept, 3 kept nets changed; no layer below M1 changed (`check-gds-layers`), which fails on a moved cell | `runs/022` |
-| SIGNOFF PASS at both levels | both | tile PASS; top FAIL on hold at FF (-1.35 ps) | `runs/023` |
-| power at TT no higher than 313.9 mW | 313.9 mW | tile 23.9 mW (23.7); top given in `runs/023` | `runs/023` |
+| SIGNOFF PASS at both levels | both | tile PASS; top FAIL on hold at FF (-1.35 ps) and clock slew at TT (108.4 ps) | `runs/023` |
+| power at TT no higher than 313.9 mW | 313.9 mW | 314.4 mW, **missed** (tile 23.9 mW, 23.7 in 1.0) | `runs/023` |
+| port skew, clock slew, IR drop | 12.1 ps, 26.9 ps, 1.81% | 20.3 ps, 108.4 ps (**missed**), 1.82% | `runs/018`, `runs/023` |
 
 Open items of `signoff/pending` for 1.1, one line each:
 
@@ -197,6 +199,8 @@ Open items of `signoff/pending` for 1.1, one line each:
 * `top_last_repair_kept_wires`: the top's kept-wire route stopped twice on DRT-1231 and fell back to routing every net
 * `top_hold_buffers`: 1,567 hold buffers at routing and the last repair against 1,500
 * `check-flat-timing`: setup -35.3 ps at SS into tile 7's reset register and hold -5.8 ps at FF between registers, not analysed
+* `estimator:clocks:slew/*/TT`: 108.4 ps against 60 on 4 pins behind bank 7's clock gate, not analysed
+* `top_power_tt`: 314.4 mW against release 1.0's 313.9 mW
 
 ## Layout of the repository
 
