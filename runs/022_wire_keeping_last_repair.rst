@@ -107,9 +107,23 @@ in place. On the tile of ``runs/021``:
    eco route: 3 nets routed, 42572 kept their wires, 0 kept nets changed by the router's repair passes
    eco proof: gen_tap\[18\].product_levels\[0\]$_DFF_P_/D setup 634.0 ps, hold 64.4 ps
 
-That trial ran the stage in one session, before the split above. The
-layer comparison of the two streams and the proof on the tile of the
-release build are given below once they have run.
+That trial ran the stage in one session, before the split above. With the
+split stage, ``make tile-eco-proof THREADS=3`` on the tile of the build of
+``runs/023`` (2,078 s, beside that build's sign-off) routed the same change:
+
+.. code-block:: text
+
+   eco route: 0 cells changed or added, 3 nets to route (0 of them unchanged but routed again by the global router), 42401 nets keep their wires
+   [INFO DRT-0199]   Number of violations = 6.        (first pass)
+   [INFO DRT-0199]   Number of violations = 0.        (repair passes)
+   eco route: 3 nets routed, 42394 kept their wires, 3 kept nets changed by the router's repair passes
+   PASS gds layers: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6 changed, 94 s
+
+No layer below M1 changed in the stream (well, fin, gate, active, the
+implants, LIG, LISD, V0, the threshold voltage layers and the boundary
+unchanged). The layer check fails on a copy of the tile's stream with one
+cell moved by a site, and on one with a cell swapped to its SLVT twin
+(``make check-gds-layers-bad``, run on the tile of ``runs/020``).
 
 Open
 ----
