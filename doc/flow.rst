@@ -69,8 +69,8 @@ Stages
    * - last repair
      - ``eco.tcl``, ``eco_swaps.tcl``, ``flow/common/extract.tcl``,
        ``flow/common/eco_route.tcl``, ``flow/common/eco_route_finish.tcl``
-     - ``routed.spef``, ``eco_first_pass.odb``, ``eco_routed.odb``,
-       ``eco.odb``, ``reports/eco_*``
+     - ``routed.spef``, ``eco_changed.odb``, ``eco_kept.tcl``,
+       ``eco_routed.odb``, ``eco.odb``, ``reports/eco_*``
      - routed tile extracted in a session of its own, dead cells other
        than spares removed, input port buffers restored, setup and hold
        repaired on the extracted parasitics (margins 8 and 8 ps, hold with
@@ -117,29 +117,44 @@ The last repair stage works on the extracted parasitics of the routed
 tile and keeps every wire that its repair does not touch
 (``flow/common/eco_route.tcl``, shared with the top and with metal-only
 changes). A net whose pins changed, moved or are new loses its wire and is
-routed along the guide of the incremental global route. Every other net
-keeps its wire and its guide, and the detailed router takes the wire as
-initial routing, which its incremental mode routes around in its first
-three passes. The stage's log counts the nets routed and the nets that kept
-their wires, and the kept nets that the router's later repair passes
-changed.
+routed along the guide of the incremental global route. The repair's
+session saves the change (``eco_changed.odb``) with a signature of every
+kept wire (``eco_kept.tcl``), and the route runs in a session of its own
+(``eco_route_finish.tcl``). There every kept net is held: it is made a
+special net whose shapes, read from its wire, are special wires, which the
+detailed router takes as fixed shapes of that net and neither rips up nor
+reroutes. This is the metal-only method that sign-off's help describes.
+The held nets' guides are taken off, since a special net's guide stops the
+router (``DRT-0218``), and each held wire is copied first, since the
+router's writer deletes a special net's ordinary wire. After the router's
+passes every held net gets its wire and guide back and is an ordinary net
+again. A violation that a held net takes part in (a new cell's pin under a
+kept wire) cannot be repaired while it is held, so the held nets named in
+the router's violations lose their wires and a next round, in a new
+session on that result, routes them; up to three rounds of eight passes
+run. The log counts the nets routed, the nets released by a violation and
+the nets that kept their wires, and the stage stops if a kept wire differs
+from its signature. If violations remain after the last round, every
+signal net loses its wire and is routed along its guide in a new session,
+as release 1.0 did, and the log says so.
 
-Three hazards shape the stage. Extraction rewrites every wire of the
-database that it runs on, in its own order and without the router's
-patches, so the parasitics of the routed tile come from a session of their
-own (``flow/common/extract.tcl``). Run after an extraction in the same
-session, the detailed router read every kept net as new shapes and counted
-466,289 violations at 30% of its first pass, the failure that stopped the
-attempts of ``runs/012``, ``runs/014`` and ``runs/017``. From its second
-incremental pass on, the router stopped on a pin of a newly routed net
-(``DRT-1231``), so only its first pass runs in the repair's session and its
-repair passes run in a session of their own on the saved result
-(``eco_route_finish.tcl``), in which every net has its wire. The flavor
-swaps then run in a third session (``eco_swaps.tcl``): the routed tile is
-extracted once more and the LVT cells of the worst paths are swapped to
-their SLVT twins, which have the same footprint and pins, so that no wire
-changes (``flow/common/flavor_swap.tcl``). A swap that takes hold below the
-lower of its value before and 2 ps is undone.
+Four hazards shaped the stage (``runs/022``, ``runs/024``). Extraction
+rewrites every wire of the database that it runs on, in its own order and
+without the router's patches, so the parasitics of the routed tile come
+from a session of their own (``flow/common/extract.tcl``). Run after an
+extraction in the same session, the detailed router read every kept net as
+new shapes and counted 466,289 violations at 30% of its first pass, the
+failure that stopped the attempts of ``runs/012``, ``runs/014`` and
+``runs/017``. With the kept nets left as ordinary nets with wires, the
+router's repair passes took kept nets up beside a violation and stopped on
+their pins (``DRT-1231``), twice at the top in ``runs/023``. With only the
+special flag set, the router did not see the kept nets' ordinary wires and
+routed over them (2,201 shorts on the tile, ``runs/024``). The flavor
+swaps then run in a session of their own (``eco_swaps.tcl``): the routed
+tile is extracted once more and the LVT cells of the worst paths are
+swapped to their SLVT twins, which have the same footprint and pins, so
+that no wire changes (``flow/common/flavor_swap.tcl``). A swap that takes
+hold below the lower of its value before and 2 ps is undone.
 
 The timing views are written from a copy of the functional SDC without
 ``set_driving_cell``, because ``write_timing_model`` folds the port's driver

@@ -1,8 +1,8 @@
 # A change on a routed database that keeps every wire it does not touch. Nets whose pins
 # changed, moved or are new lose their wires and are routed along their incremental global
-# route. Every other net keeps its wire, which the detailed router takes as initial routing and
-# routes around (its incremental mode skips such nets in its first three passes). Used by the
-# last repair of both levels and by metal-only changes.
+# route. Every other net keeps its wire, held as fixed special wires while the detailed router
+# routes the others around it (eco_route_finish). Used by the last repair of both levels and by
+# metal-only changes.
 
 # A swap between the LVT and SLVT twins of a cell keeps its footprint and pins, so it counts
 # as no change here and its nets keep their wires.
@@ -108,8 +108,8 @@ proc eco_legalize {args} {
   }
 }
 
-# Legalizes the change, takes the wires off the nets that it touched and routes them in the
-# detailed router's first pass.
+# Legalizes the change, takes the wires off the nets that it touched and saves the change with
+# the kept nets' wire signatures for the route.
 proc eco_route {design stage args} {
   global eco_nets eco_fill
   set block [ord::get_db_block]
@@ -174,12 +174,8 @@ proc eco_route {design stage args} {
   }
   puts "eco route: [llength $changed] cells changed or added, [llength $routed] nets to route ($unwired of them unchanged but routed again by the global router), [llength $kept] nets keep their wires"
 
-  # The detailed router's first three passes, in its incremental mode, route only the nets
-  # without wires, and its first pass runs here. Its repair passes run in a session of their
-  # own on the saved result, since in one session they stopped on a pin without an access
-  # point in the pass's area (DRT-1231 on register D and SE pins of the tile and the top).
-  detailed_route -output_drc build/$design/reports/${stage}_first_pass_drc.rpt -verbose 1 -droute_end_iter 0
-  write_db build/$design/${stage}_first_pass.odb
+  # The detailed router runs in a session of its own on the saved change (eco_route_finish).
+  write_db build/$design/${stage}_changed.odb
   set file [open build/$design/${stage}_kept.tcl w]
   puts $file [list set eco_fill $eco_fill]
   puts $file [list set eco_routed [llength $routed]]
@@ -187,35 +183,157 @@ proc eco_route {design stage args} {
   close $file
 }
 
-# The repair passes on the first pass's result, with the kept wires counted against their
-# signatures from before the change. The router's repair passes take up kept nets beside a
-# violation, and a kept wire can end off every access point that the router computes in this
-# session. It then stops on that pin (DRT-1231). The nets of that cell, its clock aside, lose
-# their wires, and the passes run again in a new session on the first pass's result, since the
-# router's state after an error is not reused (the help's remedy for DRT-1231 in an ECO). If
-# that fails too, every signal net loses its wire and is routed along its guide, as the last
-# repair of release 1.0 did, and the log says so.
+# Kept nets are held as special wires while the router runs: each becomes a special net whose
+# shapes, read from its wire, are special wires, which the router takes as fixed shapes of that
+# net and never rips up or reroutes (the metal-only method of the sign-off help). Left as
+# ordinary nets with wires, the router's repair passes took kept nets up beside a violation and
+# stopped on their pins (DRT-1231 in runs/022 and runs/023); with only the special flag set, it
+# routed over their wires unseen (2,201 shorts on the tile in the trial of runs/024). Their
+# guides are taken off, since a special net's guide stops the router (DRT-0218), and the
+# preferred access points of every pin are cleared, without which the router's writer crashed
+# on the held nets' pins. The router's writer deletes a special net's ordinary wire, so each
+# wire is copied first and put back afterwards.
+proc eco_hold_net {net} {
+  global eco_held
+  set block [ord::get_db_block]
+  set wire [$net getWire]
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes 0
+  # one iterator for every net: the stage's first version deleted them after each net and
+  # stopped with a corrupted heap
+  if {![info exists ::eco_paths]} {
+    set ::eco_paths [list [odb::dbWirePathItr] [odb::dbWirePath] [odb::dbWirePathShape]]
+  }
+  lassign $::eco_paths paths path path_shape
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  $net setSpecial
+  $net clearGuides
+  dict set eco_held [$net getName] [list $copy $guides]
+  return $shapes
+}
+
+# Ends the hold on a net: its special wires go, its guides come back, and with -restore its
+# wire from before the route. Without it the net has no wire and is routed in the next round.
+proc eco_release_net {net args} {
+  global eco_held
+  lassign [dict get $eco_held [$net getName]] copy guides
+  $net destroySWires
+  $net clearSpecial
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set rect [odb::new_Rect $x1 $y1 $x2 $y2]
+    set created [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    odb::delete_Rect $rect
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $to_term
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {"-restore" in $args} {
+    $copy attach $net
+  } else {
+    odb::dbWire_destroy $copy
+  }
+  dict unset eco_held [$net getName]
+}
+
+# nets named in a router's violation report
+proc drc_report_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    error "the router wrote no violation report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  return [dict keys $nets]
+}
+
+# The router writes the report even when it is empty, so a missing one is an error.
+proc drc_report_count {report} {
+  if {![file exists $report]} {
+    error "the router wrote no violation report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# The route on the saved change, in sessions of their own (eco_route_finish.tcl reads the
+# database that eco_route_input names). The kept nets are held (above) and the router routes the
+# others in ECO_ROUTE_PASSES passes. A violation that a held net takes part in cannot be repaired
+# while it is held (a new cell's pin under a kept wire, for example), so after the passes the held
+# nets named in the router's violations lose their wires and the next round, in a new session on
+# this round's result, routes them; the router kept state from the first call in the same
+# session and stopped on their guides (DRT-0218). Every other held net gets its wire back, and
+# the kept wires are counted against their signatures from before the change. If violations
+# remain after ECO_ROUTE_ROUNDS rounds, every signal net loses its wire and is routed along its
+# guide in a new session on the saved change, as the last repair of release 1.0 did, and the log
+# says so.
+proc eco_route_round {} {
+  return [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+}
+
+proc eco_route_input {design stage} {
+  set round [eco_route_round]
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+  if {$round == 0 || $attempt == 1} {
+    return build/$design/${stage}_changed.odb
+  }
+  return build/$design/${stage}_round_[expr {$round - 1}].odb
+}
+
+proc eco_route_again {env_name value} {
+  set ::env($env_name) $value
+  exec [info nameofexecutable] -no_init -no_splash -threads [tool_threads] -exit $::eco_script >@ stdout 2>@ stderr
+  exit 0
+}
+
 proc eco_route_finish {design stage} {
-  global eco_fill eco_routed eco_signatures
+  global eco_fill eco_routed eco_signatures eco_held
   set block [ord::get_db_block]
   source build/$design/${stage}_kept.tcl
-  set reroute_file build/$design/${stage}_reroute.txt
+  set reports build/$design/reports
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
-  if {$attempt == 0} {
-    file delete $reroute_file
-  } elseif {$attempt == 1} {
-    set file [open $reroute_file]
-    set forced [split [string trim [read $file]] \n]
-    close $file
-    foreach name $forced {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict unset eco_signatures $name
-    }
-    puts "eco route: attempt 1, [llength $forced] nets at cells without access routed again"
-  } else {
+  set round [eco_route_round]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+  set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 8}]
+  set released_file build/$design/${stage}_released.txt
+  set log build/$design/logs/${stage}_route_attempt_${attempt}_round_$round.log
+  file mkdir [file dirname $log]
+  utl::teeFileBegin $log
+
+  if {$attempt == 1} {
     foreach net [signal_nets] {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -224,43 +342,71 @@ proc eco_route_finish {design stage} {
     }
     set eco_signatures [dict create]
     set eco_routed [llength [signal_nets]]
-    puts "eco route: attempt 2, the wire-keeping route failed, every signal net routed again along its guide"
-  }
-
-  set log build/$design/logs/${stage}_repair_passes_$attempt.log
-  file mkdir [file dirname $log]
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route_clean $design $stage} message]
-  utl::teeFileEnd
-  if {$failed} {
-    if {$attempt >= 2} {
+    puts "eco route: attempt 1, the wire-keeping route failed, every signal net routed again along its guide"
+    set failed [catch {detailed_route_clean $design $stage} message]
+    utl::teeFileEnd
+    if {$failed} {
       error $message
     }
-    set file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set next 2
-    if {$attempt == 0 && [llength $pins]} {
-      set next 1
-      set file [open $reroute_file w]
-      foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-          error "eco route: no pin $pin"
-        }
-        foreach cell_pin [[$iterm getInst] getITerms] {
-          set net [$cell_pin getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-          puts $file [$net getName]
-        }
-        puts "eco route: $pin has no access point, the nets of its cell are routed again"
-      }
+  } else {
+    if {$round == 0} {
+      file delete $released_file
+    }
+    set released {}
+    if {[file exists $released_file]} {
+      set file [open $released_file]
+      set released [split [string trim [read $file]] \n]
       close $file
     }
-    puts "eco route: repair passes failed ($message), attempt $next in a new session"
-    set ::env(ECO_ATTEMPT) $next
-    exec [info nameofexecutable] -no_init -no_splash -threads [tool_threads] -exit $::eco_script >@ stdout 2>@ stderr
-    exit 0
+    foreach name $released {
+      dict unset eco_signatures $name
+    }
+    incr eco_routed [llength $released]
+    set eco_held [dict create]
+    set shapes 0
+    dict for {name signature} $eco_signatures {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        incr shapes [eco_hold_net $net]
+      }
+    }
+    foreach iterm [$block getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    puts "eco route: round $round, [dict size $eco_held] kept nets held as special wires ($shapes shapes), $eco_routed nets to route or routed, [llength $released] of them released by earlier rounds"
+    set drc_report $reports/${stage}_drc_round_$round.rpt
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
+    set violations [drc_report_count $drc_report]
+    set release {}
+    foreach name [drc_report_nets $drc_report] {
+      set name [expr {[dict exists $eco_held $name] ? $name : [string map {\\ {}} $name]}]
+      if {[dict exists $eco_held $name]} {
+        lappend release $name
+      }
+    }
+    puts "eco route: round $round, $violations violations, [llength $release] held nets among them"
+    foreach name $release {
+      eco_release_net [$block findNet $name]
+    }
+    dict for {name held} $eco_held {
+      eco_release_net [$block findNet $name] -restore
+    }
+    utl::teeFileEnd
+    if {$violations} {
+      if {$round + 1 < $rounds} {
+        set file [open $released_file a]
+        puts $file [join $release \n]
+        close $file
+        write_db build/$design/${stage}_round_$round.odb
+        puts "eco route: [llength $release] held nets lose their wires for round [expr {$round + 1}], such as [lrange $release 0 9]; the other nets keep this round's wires"
+        eco_route_again ECO_ROUND [expr {$round + 1}]
+      }
+      write_db build/$design/$stage.failed.odb
+      puts "eco route: $violations violations left after round $round ($drc_report), attempt 1 in a new session"
+      eco_route_again ECO_ATTEMPT 1
+    }
+    puts "eco route: [llength $released] kept nets released into the route by violations in earlier rounds"
   }
 
   set moved {}
@@ -269,9 +415,9 @@ proc eco_route_finish {design stage} {
       lappend moved $name
     }
   }
-  puts "eco route: $eco_routed nets routed, [expr {[dict size $eco_signatures] - [llength $moved]}] kept their wires, [llength $moved] kept nets changed by the router's repair passes"
+  puts "eco route: $eco_routed nets routed, [expr {[dict size $eco_signatures] - [llength $moved]}] kept their wires, [llength $moved] kept nets changed"
   if {[llength $moved]} {
-    puts "eco route: kept nets changed, such as [lrange $moved 0 9]"
+    error "eco route: kept nets changed, such as [lrange $moved 0 9]"
   }
   if {$eco_fill} {
     fill_rows

@@ -5,7 +5,7 @@ tool_threads
 set eco_script [info script]
 set design $::env(ECO_DESIGN)
 set stage $::env(ECO_STAGE)
-read_db build/$design/${stage}_first_pass.odb
+read_db [eco_route_input $design $stage]
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 eco_route_finish $design $stage
 write_db build/$design/${stage}_routed.odb

@@ -5,12 +5,13 @@ proc detailed_route_clean {design stage args} {
   set drc_report $reports/${stage}_drc.rpt
   file delete -force $drc_report build/$design/$stage.failed.odb
   detailed_route -output_drc $drc_report -verbose 1 {*}$args
-  set violations 0
-  if {[file exists $drc_report]} {
-    set drc [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
+  # the router writes the report even when it is empty
+  if {![file exists $drc_report]} {
+    error "detailed route wrote no violation report $drc_report"
   }
+  set drc [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
   puts "$stage detailed route: $violations violations"
   if {$violations} {
     write_db build/$design/$stage.failed.odb
