@@ -5,6 +5,7 @@ source flow/common/eco_route.tcl
 source flow/common/flavor_swap.tcl
 source flow/estimator/flavor_hold.tcl
 source flow/estimator/clock_balance.tcl
+source flow/estimator/clock_slew.tcl
 tool_threads
 read_db build/estimator/routed.odb
 
@@ -57,6 +58,9 @@ balance [lmap lane [dict keys $branch_groups] {string cat branch $lane}] $target
 balance [dict keys $arrivals] $target {} 4
 puts "clock arrivals on the routed top, after balancing"
 report_clock_arrivals
+# Sign-off's clock slew limit is 60 ps at TT; 60 ps at SS leaves about 8 ps to it (a pin of 123.6
+# ps at SS had 107.7 ps at TT).
+split_slow_clock_sinks 60 BUFx12_ASAP7_75t_L
 # port budgets follow the balanced tree
 read_sdc constraints/estimator_func.sdc
 set_propagated_clock [all_clocks]
@@ -66,12 +70,14 @@ report_worst_slack -min
 report_tns -min
 
 # Repair works on the extracted parasitics, and nets that it changes get the placement
-# estimate. Only those nets are routed again, but the hold margin stays the one that covered
-# routing every net again (runs/018), which the stage falls back to if its wire-keeping route
-# fails.
+# estimate. Only those nets are routed again, and every other wire is kept, so sign-off reads
+# what the repair read but on the changed nets. The hold margin of 10 ps covers those and the 4 to
+# 6 ps by which flat timing read hold worse than the tiles' views (runs/023: -5.8 ps flat against
+# -1.35 ps at sign-off on the same endpoint); 16 ps covered routing every net again (runs/018),
+# which the stage now does only if its wire-keeping route fails, and the log says so.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 12 -repair_tns 100 -skip_gate_cloning
 allow_delay_cells
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin 10
 adopt_new_cells
 eco_route estimator eco -max_displacement {200 100}

@@ -137,7 +137,7 @@ $(call TOP_STAGE_REPORTS,eco) &: $(TOP)/reports/eco_reports.sum
 # nets routed again. The tile's abstract that the top was placed and routed with must be the
 # routed tile's, byte for byte: sign-off's macro check compares them.
 $(TOP)/eco.sum: $(TOP)/routed.odb FORCE
-	$(call top_checksum,$(TOP)/routed.odb $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) flow/estimator/eco.tcl flow/estimator/clock_balance.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl flow/common/extract.tcl flow/estimator/eco_swaps.tcl flow/common/flavor_swap.tcl flow/estimator/flavor_hold.tcl flow/common/flavor_apply.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TOP_THREADS))
+	$(call top_checksum,$(TOP)/routed.odb $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) flow/estimator/eco.tcl flow/estimator/clock_balance.tcl flow/estimator/clock_slew.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl flow/common/extract.tcl flow/estimator/eco_swaps.tcl flow/common/flavor_swap.tcl flow/estimator/flavor_hold.tcl flow/common/flavor_apply.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TOP_THREADS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	@cmp $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) || { echo "FAIL: the routed tile's abstract differs from the one the top was placed with"; exit 1; }
