@@ -20,6 +20,16 @@ set spare_masters {
 # scripts take every buffer's output net as given. The logic cells, the tie and its net are
 # dont_touch. The flop is left free, because a dont_touch flop stops the tree builder
 # (ODB-0370).
+#
+# Only one group in four holds the flop: those on even columns whose row has the parity of half
+# the column, so that the flops stagger over the grid two pitches apart. A clocked spare flop
+# draws clock power while it waits. In the build of runs/023, with a flop in each group, the 52
+# of each tile drew 73.4 uW at TT on the workload (1.41 uW each) and the tile's clock network
+# rose from 2.92 to 3.01 mW; with the top's 54 they put the top 0.5 mW over release 1.0's power.
+proc spare_flop_group {column row} {
+  return [expr {$column % 2 == 0 && $row % 2 == ($column / 2) % 2}]
+}
+
 proc place_spare_cells {box columns rows kinds clock_net} {
   global spare_masters
   set db [ord::get_db]
@@ -45,15 +55,19 @@ proc place_spare_cells {box columns rows kinds clock_net} {
     lappend obstacles [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
   }
 
-  set masters {}
-  set width 0
+  set all_masters {}
+  set all_width 0
+  set flop_width 0
   foreach kind $kinds {
     set master [$db findMaster [dict get $spare_masters $kind]]
     if {$master eq "NULL"} {
       error "no master [dict get $spare_masters $kind] for spare $kind"
     }
-    dict set masters $kind $master
-    incr width [$master getWidth]
+    dict set all_masters $kind $master
+    incr all_width [$master getWidth]
+    if {$kind eq "sdfh"} {
+      set flop_width [$master getWidth]
+    }
   }
 
   # offsets from the grid point up to half a pitch, nearest first
@@ -72,9 +86,18 @@ proc place_spare_cells {box columns rows kinds clock_net} {
   set offsets [lsort -integer -index 0 $offsets]
 
   set groups 0
+  set flop_groups 0
   set cells 0
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
+      set masters $all_masters
+      set width $all_width
+      if {[dict exists $masters sdfh] && ![spare_flop_group $column $row]} {
+        dict unset masters sdfh
+        incr width -$flop_width
+      } elseif {[dict exists $masters sdfh]} {
+        incr flop_groups
+      }
       set point_x [expr {$left + ($column * 2 + 1) * $pitch_x / 2}]
       set point_y [expr {$bottom + ($row * 2 + 1) * $pitch_y / 2}]
       set group [format "spare_x%04d_y%04d" [expr {round(double($point_x) / $dbu)}] \
@@ -152,9 +175,10 @@ proc place_spare_cells {box columns rows kinds clock_net} {
 
   # the grid, for the check at the end of the flow
   odb::dbIntProperty_create $block spare_groups $groups
+  odb::dbIntProperty_create $block spare_flop_groups $flop_groups
   odb::dbStringProperty_create $block spare_kinds $kinds
-  puts [format "spare cells: %d groups of %d, %d cells, pitch %.3f x %.3f um" $groups \
-    [llength $kinds] $cells [expr {double($pitch_x) / $dbu}] [expr {double($pitch_y) / $dbu}]]
+  puts [format "spare cells: %d groups of %d, %d of them with the flop, %d cells, pitch %.3f x %.3f um" $groups \
+    [llength $kinds] $flop_groups $cells [expr {double($pitch_x) / $dbu}] [expr {double($pitch_y) / $dbu}]]
   return $cells
 }
 
@@ -184,6 +208,11 @@ proc check_spare_cells {} {
     error "no spare cells recorded in [$block getName]"
   }
   set kinds [lsort [$kinds_property getValue]]
+  set kinds_without_flop [lsearch -all -inline -not -exact $kinds sdfh]
+  set flop_groups_property [odb::dbIntProperty_find $block spare_flop_groups]
+  if {$flop_groups_property eq "NULL"} {
+    error "no spare flop groups recorded in [$block getName]"
+  }
   set found {}
   set used 0
   set failures {}
@@ -210,10 +239,16 @@ proc check_spare_cells {} {
       }
     }
   }
+  set flop_groups 0
   dict for {group members} $found {
-    if {[lsort $members] ne $kinds} {
-      lappend failures "$group holds [lsort $members], expected $kinds"
+    if {[lsort $members] eq $kinds && "sdfh" in $kinds} {
+      incr flop_groups
+    } elseif {[lsort $members] ne $kinds_without_flop} {
+      lappend failures "$group holds [lsort $members], expected $kinds or $kinds_without_flop"
     }
+  }
+  if {$flop_groups != [$flop_groups_property getValue]} {
+    lappend failures "$flop_groups spare groups hold the flop, placement made [$flop_groups_property getValue]"
   }
   if {[dict size $found] != [$groups_property getValue]} {
     lappend failures "[dict size $found] spare groups, placement made [$groups_property getValue]"
@@ -221,7 +256,7 @@ proc check_spare_cells {} {
   if {[llength $failures]} {
     error "spare cells:\n[join [lrange $failures 0 19] \n]"
   }
-  puts "spare cells: [dict size $found] groups of [llength $kinds] whole, $used spares in use"
+  puts "spare cells: [dict size $found] groups whole, $flop_groups of them with the flop, $used spares in use"
 }
 
 # The unused spare of a kind nearest to a point (x and y in um), by the cell's own place, or ""
