@@ -300,7 +300,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry groups of spare cells for metal-layer ECOs. A group is
-one row of abutted LVT cells with a tie cell of its own:
+one row of abutted LVT cells with a tie cell of its own; the flop stands in
+one group of four (below):
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +337,13 @@ one row of abutted LVT cells with a tie cell of its own:
 
 Each output drives a net of its own with no load. The spare flop is a
 clock sink like any other register, so the tree builder buffers it and an
-ECO that uses it needs no clock wire. With its clock tied it would count
+ECO that uses it needs no clock wire. Being clocked, it draws clock power
+while it waits: with a flop in every group, the 52 of a tile drew 73.4 uW
+at TT on the workload (1.41 uW each), the tile's clock network rose by
+0.09 mW, and with the top's 54 they put the top 0.5 mW over release 1.0's
+power (``runs/024``). A flop therefore stands only in the groups on even
+columns whose row has the parity of half the column, one group in four,
+staggered two pitches apart. With its clock tied it would count
 as an unclocked register in the flow's ``check_setup``. No kind has an
 active-low control, so no input is tied high. The spare flops are on no
 scan chain, and the scan checks leave them out by name.
@@ -362,22 +369,25 @@ legalizes them.
      - 13 x 4, pitch 11.56 x 14.85 um
      - 27 x 2, pitch 47.14 x 24.30 um
    * - groups, cells
-     - 52, 416
-     - 54, 432
+     - 52 (14 with the flop), 378
+     - 54 (14 with the flop), 392
    * - share of the finished level's cells
-     - 1.0% of 42,111 (``runs/014``)
-     - 1.0% of 42,594 (``runs/018``)
-   * - spare of each kind from any cell, within
+     - 0.9% of 42,111 (``runs/014``)
+     - 0.9% of 42,594 (``runs/018``)
+   * - spare of each kind but the flop from any cell, within
      - 15 um
      - 38 um
 
-The count is 1% of each level's cells, one group for about 800 cells. The
+The count is about 1% of each level's cells, one group for about 800
+cells. The
 tile's pitch is about as tall as it is wide. The spine is only 48.6 um
 tall, so the top's grid has two rows and a wider pitch. A cell is at most
 half a pitch from a grid point in each direction, 13.2 um in the tile and
 35.7 um at the top in Manhattan distance, and the group's length of
 3.51 um and its legalization add the rest. The last row of the table is
-the worst case over every placed cell, measured in ``runs/021``.
+the worst case over every placed cell, measured in ``runs/021`` with a flop
+in every group; a spare flop is now at most two pitches from a flop group's
+grid point in x and one in y.
 
 Each group is put on the free stretch of row nearest to its grid point,
 within half a pitch. It covers no fixed cell and no place without rows, so
@@ -404,7 +414,8 @@ neither sizes nor removes them, and odb refuses to connect or destroy them
 its tie net before it rewires them. The flops are not dont_touch, because
 a dont_touch flop stops the tree builder. ``remove_dead_cells`` skips
 every spare by name. The final stage of each level stops unless every
-group is whole and every unused spare is still tied and dont_touch.
+group is whole, the groups that hold the flop are as many as placement
+made, and every unused spare is still tied and dont_touch.
 
 Flow
 ~~~~

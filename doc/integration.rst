@@ -374,10 +374,12 @@ Spare cells
 -----------
 
 The top and each tile hold groups of spare cells for metal-layer ECOs:
-an inverter, a buffer, ``NAND2``, ``NOR2``, ``AOI21``, ``OAI21`` and a scan
-flop, all LVT, with their inputs on the group's own ``TIELOx1`` and their
-outputs free. The spare flops are clocked by ``clk_core`` and are on no
-scan chain. Their kinds, count, spacing and names are given in the
+an inverter, a buffer, ``NAND2``, ``NOR2``, ``AOI21`` and ``OAI21`` in
+every group and a scan flop in one group of four, all LVT, with their
+inputs on the group's own ``TIELOx1`` and their outputs free (the tile 378
+cells in 52 groups, 14 of them with the flop; the top 392 in 54, 14 with
+the flop). The spare flops are clocked by ``clk_core`` and are on no scan
+chain. Their kinds, count, spacing and names are given in the
 floorplan manual (Spare cells). The hand-off netlists hold them under
 names of the form ``spare_x0077_y0023_nand2``, the grid point in um and
 the kind, so that a spare near a point is found by name. In the tile
@@ -389,7 +391,8 @@ An ECO on the databases finds the nearest unused spare of a kind with
 the spare and on its tie net, moves its inputs from the tie to the new
 drivers and connects its output net to the new loads, and routes the
 change with the last repair's stage (``flow/common/eco_route.tcl``), which
-keeps every other wire (``make tile-eco-proof``). The final stage of each
+holds every other wire as a fixed special wire while the router runs and
+puts it back unchanged (``make tile-eco-proof``). The final stage of each
 level checks that every spare that is not in use is still whole and tied.
 
 Release 1.0 has no spare cells. They come with the flow of release 1.1,
