@@ -131,12 +131,23 @@ passes every held net gets its wire and guide back and is an ordinary net
 again. A violation that a held net takes part in (a new cell's pin under a
 kept wire) cannot be repaired while it is held, so the held nets named in
 the router's violations lose their wires and a next round, in a new
-session on that result, routes them; up to three rounds of eight passes
-run. The log counts the nets routed, the nets released by a violation and
+session on that result, routes them. The router does not count every rule
+against a held net's shapes: on the tile of ``runs/025`` it ended with
+none, and sign-off's routing check found 80 corner spacings, 8 end-of-line
+rules and a metal spacing between kept and routed nets. So once a round
+ends clean, the router's checker (``drt::check_drc``) looks at the result
+in a session of its own, with every wire ordinary, and each finding
+between two nets of which one was routed, and each short or minimum area,
+takes the wires off its nets for the next round. Up to five rounds of
+eight passes run. The log counts the nets routed, the nets released and
 the nets that kept their wires, and the stage stops if a kept wire differs
-from its signature. If violations remain after the last round, every
-signal net loses its wire and is routed along its guide in a new session,
-as release 1.0 did, and the log says so.
+from its signature. If findings remain after the last round, every signal
+net loses its wire and is routed along its guide in a new session, as
+release 1.0 did, and the log says so. In the tile, dead cells are removed
+after the change has taken every net's pins, so that a net that loses a
+pin with them is routed again; removed before, the tile's clock root kept
+its stub to a removed clock buffer's pin, which broke the minimum area of
+M1 (``runs/025``).
 
 Four hazards shaped the stage (``runs/022``, ``runs/024``). Extraction
 rewrites every wire of the database that it runs on, in its own order and

@@ -291,7 +291,9 @@ proc drc_report_count {report} {
 
 # The route on the saved change, in sessions of their own (eco_route_finish.tcl reads the
 # database that eco_route_input names). The kept nets are held (above) and the router routes the
-# others in ECO_ROUTE_PASSES passes. A violation that a held net takes part in cannot be repaired
+# others in ECO_ROUTE_PASSES passes. Once a round ends without violations, a check round in a
+# new session runs the router's checker on the result (eco_hidden_violations), and the nets of
+# its findings lose their wires for the next round. A violation that a held net takes part in cannot be repaired
 # while it is held (a new cell's pin under a kept wire, for example), so after the passes the held
 # nets named in the router's violations lose their wires and the next round, in a new session on
 # this round's result, routes them; the router kept state from the first call in the same
@@ -299,18 +301,55 @@ proc drc_report_count {report} {
 # the kept wires are counted against their signatures from before the change. If violations
 # remain after ECO_ROUTE_ROUNDS rounds, every signal net loses its wire and is routed along its
 # guide in a new session on the saved change, as the last repair of release 1.0 did, and the log
-# says so.
+# says so, as it does when findings remain after the last check round.
 proc eco_route_round {} {
   return [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+}
+
+proc eco_route_checking {} {
+  return [expr {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK)}]
 }
 
 proc eco_route_input {design stage} {
   set round [eco_route_round]
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
-  if {$round == 0 || $attempt == 1} {
+  if {$attempt == 1 || ($round == 0 && ![eco_route_checking])} {
     return build/$design/${stage}_changed.odb
   }
+  if {[eco_route_checking]} {
+    return build/$design/${stage}_round_$round.odb
+  }
   return build/$design/${stage}_round_[expr {$round - 1}].odb
+}
+
+# Violations between a held net and a routed one that the router does not count while the net
+# is held. On the tile of runs/025 the router ended its rounds with none, and sign-off's routing
+# check then found 90: 80 corner spacings, 8 end-of-line rules and one metal spacing, each
+# between a kept net and a routed one, and a minimum area on the tile's clock root (its stub to a
+# dead cell removed before the change took the nets' pins). The router's
+# own checker (drt::check_drc) on the database, with every wire ordinary again, found them all
+# among 255 findings; the others lay on one net or between two kept nets, and sign-off's check,
+# which reads the wires back from DEF, did not find them. Findings between two nets of which one
+# or both were routed, shorts and minimum areas count here.
+proc eco_hidden_violations {report routed_names} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set hidden {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set type [string trim [lindex [split $entry \n] 0]]
+    set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] {set name}]]
+    set routed 0
+    foreach name $nets {
+      if {[dict exists $routed_names $name]} {
+        incr routed
+      }
+    }
+    if {($routed && [llength $nets] > 1) || ([llength $nets] && $type in {Short {Min Area}})} {
+      lappend hidden [list $type $nets]
+    }
+  }
+  return $hidden
 }
 
 proc eco_route_again {env_name value} {
@@ -326,10 +365,10 @@ proc eco_route_finish {design stage} {
   set reports build/$design/reports
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
   set round [eco_route_round]
-  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 5}]
   set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 8}]
   set released_file build/$design/${stage}_released.txt
-  set log build/$design/logs/${stage}_route_attempt_${attempt}_round_$round.log
+  set log build/$design/logs/${stage}_route_attempt_${attempt}_round_$round[expr {[eco_route_checking] ? "_check" : ""}].log
   file mkdir [file dirname $log]
   utl::teeFileBegin $log
 
@@ -349,7 +388,7 @@ proc eco_route_finish {design stage} {
       error $message
     }
   } else {
-    if {$round == 0} {
+    if {$round == 0 && ![eco_route_checking]} {
       file delete $released_file
     }
     set released {}
@@ -362,49 +401,109 @@ proc eco_route_finish {design stage} {
       dict unset eco_signatures $name
     }
     incr eco_routed [llength $released]
-    set eco_held [dict create]
-    set shapes 0
-    dict for {name signature} $eco_signatures {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        incr shapes [eco_hold_net $net]
+
+    if {[eco_route_checking]} {
+      # the check after a round: the router's checker on its result, every wire ordinary
+      set check_report $reports/${stage}_check_round_$round.rpt
+      file delete -force $check_report
+      drt::check_drc -output_file $check_report
+      if {![file exists $check_report]} {
+        error "the router's checker wrote no report $check_report"
       }
-    }
-    foreach iterm [$block getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    puts "eco route: round $round, [dict size $eco_held] kept nets held as special wires ($shapes shapes), $eco_routed nets to route or routed, [llength $released] of them released by earlier rounds"
-    set drc_report $reports/${stage}_drc_round_$round.rpt
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
-    set violations [drc_report_count $drc_report]
-    set release {}
-    foreach name [drc_report_nets $drc_report] {
-      set name [expr {[dict exists $eco_held $name] ? $name : [string map {\\ {}} $name]}]
-      if {[dict exists $eco_held $name]} {
-        lappend release $name
+      set routed_names [dict create]
+      foreach net [signal_nets] {
+        if {![dict exists $eco_signatures [$net getName]]} {
+          dict set routed_names [$net getName] 1
+        }
       }
-    }
-    puts "eco route: round $round, $violations violations, [llength $release] held nets among them"
-    foreach name $release {
-      eco_release_net [$block findNet $name]
-    }
-    dict for {name held} $eco_held {
-      eco_release_net [$block findNet $name] -restore
-    }
-    utl::teeFileEnd
-    if {$violations} {
-      if {$round + 1 < $rounds} {
+      set hidden [eco_hidden_violations $check_report $routed_names]
+      set strip [dict create]
+      foreach finding $hidden {
+        foreach name [lindex $finding 1] {
+          dict set strip $name 1
+        }
+      }
+      set release {}
+      dict for {name one} $strip {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco route: no net $name of $check_report"
+        }
+        if {[dict exists $eco_signatures $name]} {
+          lappend release $name
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco route: check of round $round, [drc_report_count $check_report] findings of the router's checker, [llength $hidden] of them with a routed net, shorts or minimum areas, on [dict size $strip] nets ([llength $release] kept)"
+      utl::teeFileEnd
+      if {[llength $hidden]} {
+        if {$round + 1 >= $rounds} {
+          write_db build/$design/$stage.failed.odb
+          puts "eco route: [llength $hidden] findings left after round $round ($check_report), attempt 1 in a new session"
+          set ::env(ECO_CHECK) 0
+          eco_route_again ECO_ATTEMPT 1
+        }
+        if {[llength $release]} {
+          set file [open $released_file a]
+          puts $file [join $release \n]
+          close $file
+        }
+        write_db build/$design/${stage}_round_$round.odb
+        puts "eco route: those nets lose their wires for round [expr {$round + 1}], such as [lrange [dict keys $strip] 0 9]"
+        set ::env(ECO_CHECK) 0
+        eco_route_again ECO_ROUND [expr {$round + 1}]
+      }
+    } else {
+      set eco_held [dict create]
+      set shapes 0
+      dict for {name signature} $eco_signatures {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          incr shapes [eco_hold_net $net]
+        }
+      }
+      foreach iterm [$block getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+      puts "eco route: round $round, [dict size $eco_held] kept nets held as special wires ($shapes shapes), $eco_routed nets to route or routed, [llength $released] of them released by earlier rounds"
+      set drc_report $reports/${stage}_drc_round_$round.rpt
+      file delete -force $drc_report
+      detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
+      set violations [drc_report_count $drc_report]
+      set release {}
+      foreach name [drc_report_nets $drc_report] {
+        set name [expr {[dict exists $eco_held $name] ? $name : [string map {\\ {}} $name]}]
+        if {[dict exists $eco_held $name]} {
+          lappend release $name
+        }
+      }
+      puts "eco route: round $round, $violations violations, [llength $release] held nets among them"
+      foreach name $release {
+        eco_release_net [$block findNet $name]
+      }
+      dict for {name held} $eco_held {
+        eco_release_net [$block findNet $name] -restore
+      }
+      utl::teeFileEnd
+      if {$violations && $round + 1 >= $rounds} {
+        write_db build/$design/$stage.failed.odb
+        puts "eco route: $violations violations left after round $round ($drc_report), attempt 1 in a new session"
+        eco_route_again ECO_ATTEMPT 1
+      }
+      if {[llength $release]} {
         set file [open $released_file a]
         puts $file [join $release \n]
         close $file
-        write_db build/$design/${stage}_round_$round.odb
+      }
+      write_db build/$design/${stage}_round_$round.odb
+      if {$violations} {
         puts "eco route: [llength $release] held nets lose their wires for round [expr {$round + 1}], such as [lrange $release 0 9]; the other nets keep this round's wires"
         eco_route_again ECO_ROUND [expr {$round + 1}]
       }
-      write_db build/$design/$stage.failed.odb
-      puts "eco route: $violations violations left after round $round ($drc_report), attempt 1 in a new session"
-      eco_route_again ECO_ATTEMPT 1
+      # the router's checker looks at the result in a session of its own
+      eco_route_again ECO_CHECK 1
     }
     puts "eco route: [llength $released] kept nets released into the route by violations in earlier rounds"
   }

@@ -34,8 +34,10 @@ proc split_slow_clock_sinks {limit buffer} {
     set x [expr {$x / [llength $pins] / $dbu}]
     set y [expr {$y / [llength $pins] / $dbu}]
     incr count
+    # insert_buffer appends one number to both names, so they must differ before it: with the
+    # same name the net was named like its buffer, which the extraction refuses (runs/025)
     insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_split_$count \
-      -net_name clock_split_$count -location [list $x $y]
+      -net_name clock_split_net_$count -location [list $x $y]
     puts "clock slew: clock_split_$count on $net drives [llength $pins] pins at ([format %.1f $x], [format %.1f $y]) um"
   }
   puts "clock slew: $count clock buffers added"

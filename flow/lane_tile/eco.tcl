@@ -5,7 +5,6 @@ source flow/common/eco_route.tcl
 source flow/common/flavor_swap.tcl
 tool_threads
 read_db build/lane_tile/routed.odb
-puts "dead cells removed: [remove_dead_cells]"
 
 # slow and fast corners, each timed with the extracted parasitics
 read_asap7_corners
@@ -28,6 +27,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 eco_begin
+# Dead cells go once the change has taken the nets' pins, so that the nets that lose a pin with
+# them are routed again: removed before, their wires kept the stub to the removed pin, and in
+# runs/025 one on the tile's clock root broke the minimum area of M1.
+puts "dead cells removed: [remove_dead_cells]"
 
 # Placement removes single-load buffers ahead of scan inputs, and with them the port buffer
 # of a scan input that drives its first flop alone. Every input port gets its buffer back.
