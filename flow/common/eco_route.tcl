@@ -346,7 +346,10 @@ proc eco_hidden_violations {report routed_names} {
       }
     }
     if {($routed && [llength $nets] > 1) || ([llength $nets] && $type in {Short {Min Area}})} {
-      lappend hidden [list $type $nets]
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x1 y1 x2 y2 layer]} {
+        error "eco route: no box in a finding of $report: $entry"
+      }
+      lappend hidden [list $type $nets [list $x1 $y1 $x2 $y2 $layer]]
     }
   }
   return $hidden
@@ -358,6 +361,69 @@ proc eco_route_again {env_name value} {
   exit 0
 }
 
+# Signal nets other than clocks with a wire on the box's layer within margin (um) of any of the
+# boxes (x1 y1 x2 y2 in um and a layer), by their wires' shapes. A net routed again beside a held
+# one meets the same blind rules, so the findings converged slowly when only their own nets lost
+# their wires (90, then 55 on the tile of runs/025); with the neighbours on the layer of each
+# finding routed again too, the router sees every rule there. Clock nets are left, so that no
+# clock wire changes but that of a finding's own clock net.
+proc nets_near_boxes {boxes margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $dbu}]
+  set bins [dict create]
+  foreach box $boxes {
+    set layer [lindex $box 4]
+    lassign [lmap value [lrange $box 0 3] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set grow [expr {round($margin * $dbu)}]
+    set grown [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}] $layer]
+    for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $grown
+      }
+    }
+  }
+  if {![info exists ::eco_paths]} {
+    set ::eco_paths [list [odb::dbWirePathItr] [odb::dbWirePath] [odb::dbWirePathShape]]
+  }
+  lassign $::eco_paths paths path path_shape
+  set near {}
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set hit 0
+    $paths begin $wire
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set shape_layer [[$shape getTechLayer] getName]
+        set sx1 [$shape xMin]
+        set sy1 [$shape yMin]
+        set sx2 [$shape xMax]
+        set sy2 [$shape yMax]
+        for {set bx [expr {$sx1 / $bin}]} {!$hit && $bx <= $sx2 / $bin} {incr bx} {
+          for {set by [expr {$sy1 / $bin}]} {!$hit && $by <= $sy2 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach grown [dict get $bins "$bx,$by"] {
+              lassign $grown gx1 gy1 gx2 gy2 layer
+              if {$layer eq $shape_layer && $sx1 <= $gx2 && $gx1 <= $sx2 && $sy1 <= $gy2 && $gy1 <= $sy2} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} {
+      lappend near [$net getName]
+    }
+  }
+  return $near
+}
+
 proc eco_route_finish {design stage} {
   global eco_fill eco_routed eco_signatures eco_held
   set block [ord::get_db_block]
@@ -365,7 +431,7 @@ proc eco_route_finish {design stage} {
   set reports build/$design/reports
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
   set round [eco_route_round]
-  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 5}]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 6}]
   set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 8}]
   set released_file build/$design/${stage}_released.txt
   set log build/$design/logs/${stage}_route_attempt_${attempt}_round_$round[expr {[eco_route_checking] ? "_check" : ""}].log
@@ -418,10 +484,16 @@ proc eco_route_finish {design stage} {
       }
       set hidden [eco_hidden_violations $check_report $routed_names]
       set strip [dict create]
+      set boxes {}
       foreach finding $hidden {
         foreach name [lindex $finding 1] {
           dict set strip $name 1
         }
+        lappend boxes [lindex $finding 2]
+      }
+      set margin [expr {[info exists ::env(ECO_CHECK_MARGIN)] ? $::env(ECO_CHECK_MARGIN) : 0.3}]
+      foreach name [nets_near_boxes $boxes $margin] {
+        dict set strip $name 1
       }
       set release {}
       dict for {name one} $strip {
@@ -436,7 +508,7 @@ proc eco_route_finish {design stage} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "eco route: check of round $round, [drc_report_count $check_report] findings of the router's checker, [llength $hidden] of them with a routed net, shorts or minimum areas, on [dict size $strip] nets ([llength $release] kept)"
+      puts "eco route: check of round $round, [drc_report_count $check_report] findings of the router's checker, [llength $hidden] of them with a routed net, shorts or minimum areas; their nets and those within $margin um on their layer, [dict size $strip] nets ([llength $release] kept), lose their wires"
       utl::teeFileEnd
       if {[llength $hidden]} {
         if {$round + 1 >= $rounds} {
