@@ -162,13 +162,13 @@ $(TILE)/routed.odb: $(TILE)/routed.sum
 	$(call stage,route,$(OPENROAD) flow/lane_tile/route.tcl)
 
 # last repair on the extracted routed tile, with its changed nets routed again
-$(TILE)/eco.sum: $(TILE)/routed.odb flow/lane_tile/eco.tcl flow/common/dead_cells.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl flow/common/extract.tcl flow/lane_tile/eco_swaps.tcl flow/common/flavor_swap.tcl flow/common/flavor_apply.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
+$(TILE)/eco.sum: $(TILE)/routed.odb flow/lane_tile/eco.tcl flow/common/dead_cells.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh flow/common/extract.tcl flow/lane_tile/eco_swaps.tcl flow/common/flavor_swap.tcl flow/common/flavor_apply.tcl $(COMMON_TCL) constraints/lane_tile_func.sdc FORCE
 	$(call checksum,$(filter-out FORCE,$^),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(THREADS))
 
 $(TILE)/eco.odb: $(TILE)/eco.sum
 	$(call stage,eco_parasitics,EXTRACT_DB=$(TILE)/routed.odb EXTRACT_SPEF=$(TILE)/routed.spef EXTRACT_DEAD_CELLS=1 $(OPENROAD) flow/common/extract.tcl)
 	$(call stage,eco,$(OPENROAD) flow/lane_tile/eco.tcl)
-	$(call stage,eco_route,ECO_DESIGN=lane_tile ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 $(OPENROAD) flow/common/eco_route_finish.tcl)
+	$(call stage,eco_route,ECO_DESIGN=lane_tile ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 scripts/eco_route_sessions.sh $(OPENROAD) flow/common/eco_route_finish.tcl)
 	$(call stage,eco_swap_choice,$(OPENROAD) flow/lane_tile/eco_swaps.tcl)
 	$(call stage,eco_swaps,FLAVOR_DB_IN=$(TILE)/eco_routed.odb FLAVOR_SWAPS=$(TILE)/eco_swaps.txt FLAVOR_DB_OUT=$@ $(OPENROAD) flow/common/flavor_apply.tcl)
 

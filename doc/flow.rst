@@ -136,14 +136,22 @@ against a held net's shapes: on the tile of ``runs/025`` it ended with
 none, and sign-off's routing check found 80 corner spacings, 8 end-of-line
 rules and a metal spacing between kept and routed nets. So once a round
 ends clean, the router's checker (``drt::check_drc``) looks at the result
-in a session of its own, with every wire ordinary, and each finding
-between two nets of which one was routed, and each short or minimum area,
-takes the wires off its nets for the next round. Up to five rounds of
-eight passes run. The log counts the nets routed, the nets released and
-the nets that kept their wires, and the stage stops if a kept wire differs
-from its signature. If findings remain after the last round, every signal
-net loses its wire and is routed along its guide in a new session, as
-release 1.0 did, and the log says so. In the tile, dead cells are removed
+in a session of its own, with every wire ordinary. Each finding between
+two nets of which one was routed takes the routed net's wire off; its kept
+net, and every other kept net with a wire on the finding's layer within
+0.3 um (clock nets aside), stays an ordinary net with its wire in the
+next rounds, so that the router sees every rule against it and may take
+it up if it must; the net of a short or a minimum area on one net loses
+its wire. Up to six rounds of eight passes run, each session started by
+``scripts/eco_route_sessions.sh`` after the one before has ended (a
+session that started the next itself stayed in memory beneath it, and the
+chain ran the machine out of memory). A pin without access in a round
+(``DRT-1231``) takes the wires off its cell's nets and runs the round
+again. The log counts the nets routed, the nets released, the kept nets
+left ordinary and routed again, and the nets that kept their wires; the
+stage stops if a held wire differs from its signature. If findings remain
+after the last round, every signal net loses its wire and is routed along
+its guide in a new session, as release 1.0 did, and the log says so. In the tile, dead cells are removed
 after the change has taken every net's pins, so that a net that loses a
 pin with them is routed again; removed before, the tile's clock root kept
 its stub to a removed clock buffer's pin, which broke the minimum area of

@@ -355,10 +355,28 @@ proc eco_hidden_violations {report routed_names} {
   return $hidden
 }
 
+# Ends this session and names the next one's settings for scripts/eco_route_sessions.sh.
 proc eco_route_again {env_name value} {
   set ::env($env_name) $value
-  exec [info nameofexecutable] -no_init -no_splash -threads [tool_threads] -exit $::eco_script >@ stdout 2>@ stderr
+  set file [open build/$::eco_design/${::eco_stage}_next.tcl w]
+  foreach name {ECO_ROUND ECO_CHECK ECO_ATTEMPT ECO_RETRY} {
+    if {[info exists ::env($name)]} {
+      puts $file [list set ::env($name) $::env($name)]
+    }
+  }
+  close $file
   exit 0
+}
+
+# The settings that the session before named, read once.
+proc eco_route_settings {design stage} {
+  set ::eco_design $design
+  set ::eco_stage $stage
+  set next build/$design/${stage}_next.tcl
+  if {[file exists $next]} {
+    source $next
+    file delete $next
+  }
 }
 
 # Signal nets other than clocks with a wire on the box's layer within margin (um) of any of the
@@ -424,6 +442,24 @@ proc nets_near_boxes {boxes margin} {
   return $near
 }
 
+proc read_names {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set file [open $path]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  return [lsearch -all -inline -not -exact $names {}]
+}
+
+proc append_names {path names} {
+  if {[llength $names]} {
+    set file [open $path a]
+    puts $file [join $names \n]
+    close $file
+  }
+}
+
 proc eco_route_finish {design stage} {
   global eco_fill eco_routed eco_signatures eco_held
   set block [ord::get_db_block]
@@ -433,7 +469,11 @@ proc eco_route_finish {design stage} {
   set round [eco_route_round]
   set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 6}]
   set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 8}]
+  # kept nets that lost their wires, kept nets left ordinary with their wires, routed nets that
+  # lose their wires at the start of the next round
   set released_file build/$design/${stage}_released.txt
+  set unheld_file build/$design/${stage}_unheld.txt
+  set strip_file build/$design/${stage}_strip.txt
   set log build/$design/logs/${stage}_route_attempt_${attempt}_round_$round[expr {[eco_route_checking] ? "_check" : ""}].log
   file mkdir [file dirname $log]
   utl::teeFileBegin $log
@@ -453,23 +493,36 @@ proc eco_route_finish {design stage} {
     if {$failed} {
       error $message
     }
+    set unheld {}
   } else {
     if {$round == 0 && ![eco_route_checking]} {
-      file delete $released_file
+      file delete $released_file $unheld_file $strip_file
     }
-    set released {}
-    if {[file exists $released_file]} {
-      set file [open $released_file]
-      set released [split [string trim [read $file]] \n]
-      close $file
+    set released [read_names $released_file]
+    set unheld_names [dict create]
+    foreach name [read_names $unheld_file] {
+      dict set unheld_names $name 1
     }
     foreach name $released {
       dict unset eco_signatures $name
+      dict unset unheld_names $name
     }
+    set unheld [dict keys $unheld_names]
     incr eco_routed [llength $released]
+    foreach name [concat $released [read_names $strip_file]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete $strip_file
 
     if {[eco_route_checking]} {
-      # the check after a round: the router's checker on its result, every wire ordinary
+      # The check after a clean round: the router's checker on its result, every wire ordinary.
+      # A routed net of a finding loses its wire; a kept one, and every other kept net with a
+      # wire on the finding's layer within the margin, is left ordinary with its wire for the
+      # next rounds, so that the router sees every rule against it; the net of a short or
+      # minimum area on one net loses its wire.
       set check_report $reports/${stage}_check_round_$round.rpt
       file delete -force $check_report
       drt::check_drc -output_file $check_report
@@ -484,31 +537,38 @@ proc eco_route_finish {design stage} {
       }
       set hidden [eco_hidden_violations $check_report $routed_names]
       set strip [dict create]
+      set release [dict create]
+      set unhold [dict create]
       set boxes {}
       foreach finding $hidden {
-        foreach name [lindex $finding 1] {
-          dict set strip $name 1
+        lassign $finding type nets box
+        foreach name $nets {
+          if {[dict exists $routed_names $name]} {
+            dict set strip $name 1
+          } elseif {[llength $nets] == 1} {
+            dict set release $name 1
+          } else {
+            dict set unhold $name 1
+          }
         }
-        lappend boxes [lindex $finding 2]
+        lappend boxes $box
       }
       set margin [expr {[info exists ::env(ECO_CHECK_MARGIN)] ? $::env(ECO_CHECK_MARGIN) : 0.3}]
       foreach name [nets_near_boxes $boxes $margin] {
-        dict set strip $name 1
+        if {[dict exists $eco_signatures $name] && ![dict exists $release $name]} {
+          dict set unhold $name 1
+        }
       }
-      set release {}
-      dict for {name one} $strip {
+      foreach name [concat [dict keys $strip] [dict keys $release]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
           error "eco route: no net $name of $check_report"
-        }
-        if {[dict exists $eco_signatures $name]} {
-          lappend release $name
         }
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "eco route: check of round $round, [drc_report_count $check_report] findings of the router's checker, [llength $hidden] of them with a routed net, shorts or minimum areas; their nets and those within $margin um on their layer, [dict size $strip] nets ([llength $release] kept), lose their wires"
+      puts "eco route: check of round $round, [drc_report_count $check_report] findings of the router's checker, [llength $hidden] of them with a routed net, shorts or minimum areas: [dict size $strip] routed and [dict size $release] kept nets lose their wires, [dict size $unhold] kept nets within $margin um on their layer stay ordinary with their wires"
       utl::teeFileEnd
       if {[llength $hidden]} {
         if {$round + 1 >= $rounds} {
@@ -517,13 +577,9 @@ proc eco_route_finish {design stage} {
           set ::env(ECO_CHECK) 0
           eco_route_again ECO_ATTEMPT 1
         }
-        if {[llength $release]} {
-          set file [open $released_file a]
-          puts $file [join $release \n]
-          close $file
-        }
+        append_names $released_file [dict keys $release]
+        append_names $unheld_file [dict keys $unhold]
         write_db build/$design/${stage}_round_$round.odb
-        puts "eco route: those nets lose their wires for round [expr {$round + 1}], such as [lrange [dict keys $strip] 0 9]"
         set ::env(ECO_CHECK) 0
         eco_route_again ECO_ROUND [expr {$round + 1}]
       }
@@ -532,17 +588,57 @@ proc eco_route_finish {design stage} {
       set shapes 0
       dict for {name signature} $eco_signatures {
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
+        if {[$net getWire] ne "NULL" && ![dict exists $unheld_names $name]} {
           incr shapes [eco_hold_net $net]
         }
       }
       foreach iterm [$block getITerms] {
         $iterm clearPrefAccessPoints
       }
-      puts "eco route: round $round, [dict size $eco_held] kept nets held as special wires ($shapes shapes), $eco_routed nets to route or routed, [llength $released] of them released by earlier rounds"
+      puts "eco route: round $round, [dict size $eco_held] kept nets held as special wires ($shapes shapes), [llength $unheld] ordinary with their wires, $eco_routed nets to route or routed, [llength $released] of them released by earlier rounds"
       set drc_report $reports/${stage}_drc_round_$round.rpt
       file delete -force $drc_report
-      detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
+      set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes} message]
+      if {$failed} {
+        # A pin without access point on an ordinary kept net taken up by the repair passes
+        # (DRT-1231): the nets of its cell, clocks aside, lose their wires, and the round runs
+        # again in a new session on its input (the help's remedy).
+        utl::teeFileEnd
+        set file [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {![llength $pins]} {
+          error $message
+        }
+        set cell_nets {}
+        foreach {match pin} $pins {
+          set iterm [$block findITerm $pin]
+          if {$iterm eq "NULL"} {
+            error "eco route: no pin $pin"
+          }
+          foreach cell_pin [[$iterm getInst] getITerms] {
+            set net [$cell_pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            lappend cell_nets [$net getName]
+          }
+          puts "eco route: $pin has no access point, the nets of its cell lose their wires"
+        }
+        set cell_kept {}
+        set cell_routed {}
+        foreach name $cell_nets {
+          if {[dict exists $eco_signatures $name]} {
+            lappend cell_kept $name
+          } else {
+            lappend cell_routed $name
+          }
+        }
+        append_names $released_file $cell_kept
+        append_names $strip_file $cell_routed
+        if {[info exists ::env(ECO_RETRY)] && $::env(ECO_RETRY) >= 3} {
+          error "eco route: three retries after pins without access in round $round"
+        }
+        eco_route_again ECO_RETRY [expr {[info exists ::env(ECO_RETRY)] ? $::env(ECO_RETRY) + 1 : 1}]
+      }
       set violations [drc_report_count $drc_report]
       set release {}
       foreach name [drc_report_nets $drc_report] {
@@ -564,12 +660,9 @@ proc eco_route_finish {design stage} {
         puts "eco route: $violations violations left after round $round ($drc_report), attempt 1 in a new session"
         eco_route_again ECO_ATTEMPT 1
       }
-      if {[llength $release]} {
-        set file [open $released_file a]
-        puts $file [join $release \n]
-        close $file
-      }
+      append_names $released_file $release
       write_db build/$design/${stage}_round_$round.odb
+      set ::env(ECO_RETRY) 0
       if {$violations} {
         puts "eco route: [llength $release] held nets lose their wires for round [expr {$round + 1}], such as [lrange $release 0 9]; the other nets keep this round's wires"
         eco_route_again ECO_ROUND [expr {$round + 1}]
@@ -577,18 +670,30 @@ proc eco_route_finish {design stage} {
       # the router's checker looks at the result in a session of its own
       eco_route_again ECO_CHECK 1
     }
-    puts "eco route: [llength $released] kept nets released into the route by violations in earlier rounds"
+    puts "eco route: [llength $released] kept nets released into the route by violations and findings"
   }
 
+  # Held nets come back as they were; a kept net left ordinary may have been taken up by the
+  # router's repair passes, and counts as routed then.
   set moved {}
+  set retaken 0
+  set unheld_left [dict create]
+  foreach name $unheld {
+    dict set unheld_left $name 1
+  }
   dict for {name signature} $eco_signatures {
     if {[wire_signature [$block findNet $name]] ne $signature} {
-      lappend moved $name
+      if {[dict exists $unheld_left $name]} {
+        incr retaken
+      } else {
+        lappend moved $name
+      }
     }
   }
-  puts "eco route: $eco_routed nets routed, [expr {[dict size $eco_signatures] - [llength $moved]}] kept their wires, [llength $moved] kept nets changed"
+  set kept [expr {[dict size $eco_signatures] - [llength $moved] - $retaken}]
+  puts "eco route: [expr {$eco_routed + $retaken}] nets routed ($retaken of them kept nets left ordinary and routed again by the router), $kept kept their wires, [llength $moved] held nets changed"
   if {[llength $moved]} {
-    error "eco route: kept nets changed, such as [lrange $moved 0 9]"
+    error "eco route: held nets changed, such as [lrange $moved 0 9]"
   }
   if {$eco_fill} {
     fill_rows

@@ -99,7 +99,7 @@ tile-eco-proof: $(FINAL_TILE)/final.odb $(FINAL_TILE)/final.spef $(FINAL_TILE)/f
 	mkdir -p $(PROOF)
 	cp $(FINAL_TILE)/final.odb $(PROOF)/start.odb
 	$(call final_stage,$(PROOF),eco,$(OPENROAD) flow/lane_tile/eco_proof.tcl)
-	$(call final_stage,$(PROOF),eco_route,ECO_DESIGN=eco_proof ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 $(OPENROAD) flow/common/eco_route_finish.tcl)
+	$(call final_stage,$(PROOF),eco_route,ECO_DESIGN=eco_proof ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 scripts/eco_route_sessions.sh $(OPENROAD) flow/common/eco_route_finish.tcl)
 	$(call final_stage,$(PROOF),final,FINAL_DESIGN=lane_tile FINAL_DB=$(PROOF)/eco_routed.odb FINAL_DIR=$(PROOF) $(OPENROAD) flow/common/final.tcl)
 	$(call final_technology,$(PROOF),$(FINAL_CELL_LEFS))
 	$(call final_stream,$(PROOF),lane_tile,$(FINAL_CELL_GDS),)
