@@ -142,7 +142,7 @@ net, and every other kept net with a wire on the finding's layer within
 0.3 um (clock nets aside), stays an ordinary net with its wire in the
 next rounds, so that the router sees every rule against it and may take
 it up if it must; the net of a short or a minimum area on one net loses
-its wire. Up to six rounds of eight passes run, each session started by
+its wire. Up to ten rounds of eight passes run, each session started by
 ``scripts/eco_route_sessions.sh`` after the one before has ended (a
 session that started the next itself stayed in memory beneath it, and the
 chain ran the machine out of memory). A pin without access in a round

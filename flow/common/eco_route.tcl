@@ -467,7 +467,7 @@ proc eco_route_finish {design stage} {
   set reports build/$design/reports
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
   set round [eco_route_round]
-  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 6}]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 10}]
   set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 8}]
   # kept nets that lost their wires, kept nets left ordinary with their wires, routed nets that
   # lose their wires at the start of the next round
