@@ -522,7 +522,10 @@ proc eco_route_finish {design stage} {
       # A routed net of a finding loses its wire; a kept one, and every other kept net with a
       # wire on the finding's layer within the margin, is left ordinary with its wire for the
       # next rounds, so that the router sees every rule against it; the net of a short or
-      # minimum area on one net loses its wire.
+      # minimum area on one net loses its wire. A kept net already left ordinary loses its wire
+      # when it is found again: the router takes a net with a wire as fixed in its first passes
+      # and counts no corner spacing against it either, and on the tile of runs/025 it routed
+      # net7989 beside the ordinary _29675_ the same way in three rounds.
       set check_report $reports/${stage}_check_round_$round.rpt
       file delete -force $check_report
       drt::check_drc -output_file $check_report
@@ -545,7 +548,7 @@ proc eco_route_finish {design stage} {
         foreach name $nets {
           if {[dict exists $routed_names $name]} {
             dict set strip $name 1
-          } elseif {[llength $nets] == 1} {
+          } elseif {[llength $nets] == 1 || [dict exists $unheld_names $name]} {
             dict set release $name 1
           } else {
             dict set unhold $name 1
