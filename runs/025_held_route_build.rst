@@ -96,4 +96,13 @@ On the tile of this run (its saved change, 10 threads, nothing else
 running after 09:12 UTC), the check of round 1 found the 90, which took 37
 routed nets' wires and the clock root's, and left 696 kept nets ordinary;
 the check of round 2 found 13. Taking the wires off the neighbours instead
-of leaving them ordinary gave 285 findings in the check of round 2.
+of leaving them ordinary gave 285 findings in the check of round 2. With
+the neighbours ordinary, one pair came back in the checks of rounds 3, 4
+and 5 (``net7989`` routed, ``_29675_`` kept and ordinary since round 3, the
+same corner at 113.706, 49.709 um): the router takes a net with a wire as
+fixed in its first passes and counts no corner spacing against it either.
+A kept net that is found again now loses its wire. On the same saved change
+(5 threads, beside the build of ``runs/026``), the checks then counted 90,
+13, 3, 2 and 0 findings in rounds 1 to 5: 465 nets routed, 186 of them
+kept nets left ordinary and taken up by the router, 41,909 wires kept, no
+held wire changed, 09:35 to 10:17 UTC.

@@ -243,6 +243,24 @@ routing.
      - 0
      - 0 (router), DRC and LVS pass at both levels
      - top 34,480 own cells without spares, 1,958 hold buffers; tile 41,915 without spares
+   * - 024
+     - lane_tile and estimator
+     - trials on the databases of ``runs/023``: kept nets held as special wires for the last repair's route; causes of the clock slew, power and flat setup misses
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - tile 0 and top 0 (router), 42,135 and 33,207 wires kept; the router's checker not yet run
+     - not recorded
+   * - 025
+     - lane_tile and estimator
+     - one ``make signoff`` from an empty ``build/`` (``4b6b1ab``), stopped at the top's flavor swaps (a net named like its buffer); tile SIGNOFF FAIL (routing, drc)
+     - tile +3.3 ps
+     - 0
+     - tile +8.2 ps at FF
+     - 0
+     - tile: 0 (router), 90 findings of sign-off's routing check between kept and routed nets, 24 corner-to-corner DRC markers
+     - tile 23.7 mW at TT, 378 spares
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
