@@ -261,6 +261,15 @@ routing.
      - 0
      - tile: 0 (router), 90 findings of sign-off's routing check between kept and routed nets, 24 corner-to-corner DRC markers
      - tile 23.7 mW at TT, 378 spares
+   * - 026
+     - lane_tile and estimator
+     - one ``make signoff`` from an empty ``build/`` (``01178e5``), check rounds; tile SIGNOFF FAIL (4 released nets left unrouted, 41 corner spacings among kept nets that the router took up); top stopped at its last repair's route (wrapper ran ``THREADS=12`` as a command)
+     - tile +4.5 ps
+     - 0
+     - tile +8.0 ps at FF
+     - 0
+     - tile: 4 opens, 41 corner spacings, 16 DRC markers
+     - tile 23.72 mW at TT; 465 nets routed, 41,909 wires kept
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),

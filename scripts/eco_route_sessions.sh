@@ -8,7 +8,8 @@ set -euo pipefail
 next="build/${ECO_DESIGN:?}/${ECO_STAGE:?}_next.tcl"
 rm -f "$next"
 for session in $(seq 1 40); do
-  "$@"
+  # the command may begin with settings (the top's THREADS=12 openroad ...)
+  env "$@"
   if [ ! -f "$next" ]; then
     exit 0
   fi

@@ -509,7 +509,10 @@ proc eco_route_finish {design stage} {
     }
     set unheld [dict keys $unheld_names]
     incr eco_routed [llength $released]
-    foreach name [concat $released [read_names $strip_file]] {
+    # Only the nets that the session before named to strip lose their wires here: a released
+    # net lost its wire when it was released and has been routed since (destroyed again at each
+    # round's start, the released nets of runs/026 ended without wires, open at sign-off).
+    foreach name [read_names $strip_file] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -532,10 +535,15 @@ proc eco_route_finish {design stage} {
       if {![file exists $check_report]} {
         error "the router's checker wrote no report $check_report"
       }
+      # Routed nets are those outside the signatures and the kept nets left ordinary whose wire
+      # the router took up (kept against kept findings of such nets were not counted in runs/026,
+      # and sign-off found 41 corner spacings among them).
       set routed_names [dict create]
       foreach net [signal_nets] {
-        if {![dict exists $eco_signatures [$net getName]]} {
-          dict set routed_names [$net getName] 1
+        set name [$net getName]
+        if {![dict exists $eco_signatures $name] || ([dict exists $unheld_names $name] && \
+            [wire_signature $net] ne [dict get $eco_signatures $name])} {
+          dict set routed_names $name 1
         }
       }
       set hidden [eco_hidden_violations $check_report $routed_names]
@@ -636,7 +644,7 @@ proc eco_route_finish {design stage} {
           }
         }
         append_names $released_file $cell_kept
-        append_names $strip_file $cell_routed
+        append_names $strip_file [concat $cell_kept $cell_routed]
         if {[info exists ::env(ECO_RETRY)] && $::env(ECO_RETRY) >= 3} {
           error "eco route: three retries after pins without access in round $round"
         }

@@ -24,25 +24,25 @@ Release 1.0 (commit `0b3819c`, below) is the signed-off release: one
 `make signoff` from an empty `build/` on that commit gives SIGNOFF PASS at
 both levels with every own check passing (`runs/019`).
 
-The flow on `main` is not signed off at the top. It adds spare cells at
-both levels, hold repair with the kit's delay cells, memories clocked
-ahead of their lane registers, scan chains stitched by clock net at the
-top, and last repairs that keep every wire they do not touch. Its one
-build so far (`runs/023`, Release 1.1 candidate below) gave:
+The flow on `main` is not signed off. It adds spare cells at both levels
+(a spare flop in one group of four), hold repair with the kit's delay
+cells, memories clocked ahead of their lane registers, scan chains
+stitched by clock net at the top, a clock buffer for clock pins over the
+slew limit at the top, and last repairs that hold every wire they do not
+touch as fixed special wires while the router runs, with check rounds by
+the router's checker (`runs/024` to `runs/026`). Its builds so far:
 
-* tile (`lane_tile`): **SIGNOFF PASS**, 26 checks passed (lock not
-  applicable in the clone). Its last repair kept 41,609 of 42,139 wires.
-  Setup +5.9 ps at SS, hold +7.8 ps at FF, equal to the last repair's own
-  figures.
-* top (`estimator`): **SIGNOFF FAIL**, 27 checks passed. Hold misses by
-  1.35 ps at FF on one tile output into lane 1's updater, because its last
-  repair fell back to routing every net after its kept-wire route stopped
-  twice on pins without access (DRT-1231), and clock slew reads 108.4 ps
-  at TT against 60 on 4 pins behind bank 7's clock gate. The top's hold buffers fell from 10,141 to
-  1,958 and its own cells from 42,594 to 34,480.
-* own checks: `check-slice`, `check-four-state`, `check-layout` and
-  `check-scan` (41 chains) pass; `check-flat-timing` fails (setup -35.3 ps
-  at SS into tile 7's reset register, hold -5.8 ps at FF between registers).
+* `runs/023` (Release 1.1 candidate below): tile **SIGNOFF PASS**; top
+  **SIGNOFF FAIL** on hold (-1.35 ps at FF, after its last repair fell
+  back to routing every net) and clock slew (108.4 ps at TT).
+* `runs/025` (`4b6b1ab`): tile **SIGNOFF FAIL** on routing and DRC, 90
+  corner and end-of-line findings between kept and routed nets that the
+  router does not count against held wires; the top stopped at its flavor
+  swaps. Tile power 23.72 mW (23.9 in `runs/023`).
+* `runs/026` (`01178e5`): tile **SIGNOFF FAIL**, 4 released nets left
+  unrouted and 41 corner spacings among kept nets taken up by the router;
+  the top stopped at its last repair's route. The three faults are fixed
+  on `main`, but no build has run on the fixed stage.
 
 Each open item stands in `signoff/pending`.
 
@@ -193,14 +193,26 @@ off, and handoff and the release bars were not run on it.
 | power at TT no higher than 313.9 mW | 313.9 mW | 314.4 mW, **missed** (tile 23.9 mW, 23.7 in 1.0) | `runs/023` |
 | port skew, clock slew, IR drop | 12.1 ps, 26.9 ps, 1.81% | 20.3 ps, 108.4 ps (**missed**), 1.82% | `runs/018`, `runs/023` |
 
+Since `runs/023` the stage holds the kept nets as special wires
+(`runs/024`): on the candidate's databases it kept 42,135 wires of the
+tile and 33,207 of the top with the router clean, but the router does not
+count corner spacing against held or fixed wires, and the builds of
+`runs/025` and `runs/026` failed the tile's sign-off on it and on the
+stage's own faults (records there). The clock slew miss (bank 7's leaf,
+already 107.7 ps on the routed top) now gets a buffer in the top's last
+repair; the power miss came from the clocked spare flops (73.4 uW a tile),
+now one group in four; the hold margin is 10 ps. None of these is signed
+off at the top yet.
+
 Open items of `signoff/pending` for 1.1, one line each:
 
-* `estimator:slack:hold/*/FF`: -1.351 ps on `gen_lane[1].u_tile/var_square[15]` into lane 1's updater, after the top's last repair routed every net again
-* `top_last_repair_kept_wires`: the top's kept-wire route stopped twice on DRT-1231 and fell back to routing every net
-* `top_hold_buffers`: 1,567 hold buffers at routing and the last repair against 1,500
-* `check-flat-timing`: setup -35.3 ps at SS into tile 7's reset register and hold -5.8 ps at FF between registers, not analysed
-* `estimator:clocks:slew/*/TT`: 108.4 ps against 60 on 4 pins behind bank 7's clock gate, not analysed
-* `top_power_tt`: 314.4 mW against release 1.0's 313.9 mW
+* `estimator:slack:hold/*/FF`: -1.351 ps in `runs/023` after the fallback route; not yet measured with the held route
+* `top_last_repair_kept_wires`: the held route is not yet clean at sign-off (`runs/025`, `runs/026`); fixes on `main` not yet run
+* `top_hold_buffers`: 1,567 in `runs/023`; 70 and 321 in the unfinished top of `runs/025`, not signed off
+* `check-flat-timing`: the tiles' views have scalar arcs at an ideal input slew, and tile input slews at the top reach 312 ps (`runs/024`)
+* `estimator:clocks:slew/*/TT`: 108.4 ps in `runs/023`; the fix (clock buffer, 15.1 ps at SS on the estimate) not yet signed off
+* `top_power_tt`: 314.4 mW in `runs/023`; the fix (one spare flop in four) gave the tile 23.72 mW, the top not yet measured
+* `lane_tile:routing`: the tile's held route left released nets unrouted and corner spacings among taken-up kept nets in `runs/026`; fixed on `main`, not yet run
 
 ## Layout of the repository
 
