@@ -137,12 +137,17 @@ none, and sign-off's routing check found 80 corner spacings, 8 end-of-line
 rules and a metal spacing between kept and routed nets. So once a round
 ends clean, the router's checker (``drt::check_drc``) looks at the result
 in a session of its own, with every wire ordinary. Each finding between
-two nets of which one was routed takes the routed net's wire off; its kept
-net, and every other kept net with a wire on the finding's layer within
-0.3 um (clock nets aside), stays an ordinary net with its wire in the
-next rounds, so that the router sees every rule against it and may take
-it up if it must; the net of a short or a minimum area on one net loses
-its wire. Up to ten rounds of eight passes run, each session started by
+two nets of which one was routed takes the wires off both, so that the
+next round routes the two together and the router sees every rule between
+them; the net of a short or a minimum area on one net loses its wire. On
+the saved change of the tile of ``runs/026`` the findings with a routed
+net went 89, 54, 13, 16, 3 and 0 in seven rounds (``runs/027``). Two other
+ways were tried there and did not converge: leaving the kept net and its
+neighbours within 0.3 um ordinary with their wires (``runs/026``; the
+router took them up and counted no corner spacing against the held nets
+beside them, and five findings were left after ten rounds), and keeping
+the kept net held with an obstruction over the finding (the router's
+rounds ended with violations against the obstructions). Up to ten rounds of eight passes run, each session started by
 ``scripts/eco_route_sessions.sh`` after the one before has ended (a
 session that started the next itself stayed in memory beneath it, and the
 chain ran the machine out of memory). A pin without access in a round

@@ -442,6 +442,56 @@ proc nets_near_boxes {boxes margin} {
   return $near
 }
 
+# What a check finding does to the kept nets in it (ECO_CHECK_MODE). release (the default) takes
+# their wires, so that the router routes both nets of the finding and sees every rule between
+# them; the other kept nets stay held. unhold leaves them and the kept nets within
+# ECO_CHECK_MARGIN on the finding's layer ordinary with their wires; block keeps them held and
+# puts an obstruction over the finding's box, grown by ECO_BLOCK_MARGIN um, on its layer in every
+# later round. On the saved change of the tile of runs/026 (4 threads), the findings with a
+# routed net went 89, 54, 13 (round 4), 16, 3, 0 with release, and 460 nets were routed, 41,914
+# kept; with unhold they went 89, 56, 77, 53, 52, 29, 15, 12, 5 in ten rounds, since the router
+# takes up the ordinary kept nets and counts no corner spacing against the held ones beside them;
+# with block the router ended each round from the second on with violations against the
+# obstructions (13, then 6 in round 6) and no check ran (runs/027).
+proc eco_check_mode {} {
+  set mode [expr {[info exists ::env(ECO_CHECK_MODE)] ? $::env(ECO_CHECK_MODE) : "release"}]
+  if {$mode ni {unhold release block}} {
+    error "eco route: ECO_CHECK_MODE $mode is none of unhold, release, block"
+  }
+  return $mode
+}
+
+proc eco_append_blocks {path boxes} {
+  set grow [expr {[info exists ::env(ECO_BLOCK_MARGIN)] ? $::env(ECO_BLOCK_MARGIN) : 0.04}]
+  set lines {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 layer
+    lappend lines [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+  }
+  append_names $path $lines
+}
+
+# Obstructions over the boxes of earlier findings, destroyed again after the round's route.
+proc eco_create_blocks {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set created {}
+  foreach line [read_names $path] {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco route: no layer $layer_name in $path"
+    }
+    lappend created [odb::dbObstruction_create $block $layer \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+  if {[llength $created]} {
+    puts "eco route: [llength $created] obstructions over the boxes of earlier check findings"
+  }
+  return $created
+}
+
 proc read_names {path} {
   if {![file exists $path]} {
     return {}
@@ -465,6 +515,7 @@ proc eco_route_finish {design stage} {
   set block [ord::get_db_block]
   source build/$design/${stage}_kept.tcl
   set reports build/$design/reports
+  file mkdir $reports
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
   set round [eco_route_round]
   set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 10}]
@@ -496,7 +547,7 @@ proc eco_route_finish {design stage} {
     set unheld {}
   } else {
     if {$round == 0 && ![eco_route_checking]} {
-      file delete $released_file $unheld_file $strip_file
+      file delete $released_file $unheld_file $strip_file build/$design/${stage}_blocks.txt
     }
     set released [read_names $released_file]
     set unheld_names [dict create]
@@ -522,13 +573,13 @@ proc eco_route_finish {design stage} {
 
     if {[eco_route_checking]} {
       # The check after a clean round: the router's checker on its result, every wire ordinary.
-      # A routed net of a finding loses its wire; a kept one, and every other kept net with a
-      # wire on the finding's layer within the margin, is left ordinary with its wire for the
-      # next rounds, so that the router sees every rule against it; the net of a short or
-      # minimum area on one net loses its wire. A kept net already left ordinary loses its wire
-      # when it is found again: the router takes a net with a wire as fixed in its first passes
-      # and counts no corner spacing against it either, and on the tile of runs/025 it routed
-      # net7989 beside the ordinary _29675_ the same way in three rounds.
+      # A routed net of a finding loses its wire, and so does its kept net (eco_check_mode:
+      # release), or the kept net stays ordinary with its wire (unhold) or held beside an
+      # obstruction (block); the net of a short or minimum area on one net loses its wire. A kept
+      # net already left ordinary loses its wire when it is found again: the router takes a net
+      # with a wire as fixed in its first passes and counts no corner spacing against it either,
+      # and on the tile of runs/025 it routed net7989 beside the ordinary _29675_ the same way in
+      # three rounds.
       set check_report $reports/${stage}_check_round_$round.rpt
       file delete -force $check_report
       drt::check_drc -output_file $check_report
@@ -551,24 +602,29 @@ proc eco_route_finish {design stage} {
       set release [dict create]
       set unhold [dict create]
       set boxes {}
+      set mode [eco_check_mode]
       foreach finding $hidden {
         lassign $finding type nets box
         foreach name $nets {
           if {[dict exists $routed_names $name]} {
             dict set strip $name 1
-          } elseif {[llength $nets] == 1 || [dict exists $unheld_names $name]} {
+          } elseif {[llength $nets] == 1 || [dict exists $unheld_names $name] || $mode eq "release"} {
             dict set release $name 1
-          } else {
+          } elseif {$mode eq "unhold"} {
             dict set unhold $name 1
           }
         }
         lappend boxes $box
       }
       set margin [expr {[info exists ::env(ECO_CHECK_MARGIN)] ? $::env(ECO_CHECK_MARGIN) : 0.3}]
-      foreach name [nets_near_boxes $boxes $margin] {
-        if {[dict exists $eco_signatures $name] && ![dict exists $release $name]} {
-          dict set unhold $name 1
+      if {$mode eq "unhold"} {
+        foreach name [nets_near_boxes $boxes $margin] {
+          if {[dict exists $eco_signatures $name] && ![dict exists $release $name]} {
+            dict set unhold $name 1
+          }
         }
+      } elseif {$mode eq "block"} {
+        eco_append_blocks build/$design/${stage}_blocks.txt $boxes
       }
       foreach name [concat [dict keys $strip] [dict keys $release]] {
         set net [$block findNet $name]
@@ -606,10 +662,14 @@ proc eco_route_finish {design stage} {
       foreach iterm [$block getITerms] {
         $iterm clearPrefAccessPoints
       }
+      set blocks [eco_create_blocks build/$design/${stage}_blocks.txt]
       puts "eco route: round $round, [dict size $eco_held] kept nets held as special wires ($shapes shapes), [llength $unheld] ordinary with their wires, $eco_routed nets to route or routed, [llength $released] of them released by earlier rounds"
       set drc_report $reports/${stage}_drc_round_$round.rpt
       file delete -force $drc_report
       set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes} message]
+      foreach obstruction $blocks {
+        odb::dbObstruction_destroy $obstruction
+      }
       if {$failed} {
         # A pin without access point on an ordinary kept net taken up by the repair passes
         # (DRT-1231): the nets of its cell, clocks aside, lose their wires, and the round runs
