@@ -141,7 +141,7 @@ two nets of which one was routed takes the wires off both, so that the
 next round routes the two together and the router sees every rule between
 them; the net of a short or a minimum area on one net loses its wire. On
 the saved change of the tile of ``runs/026`` the findings with a routed
-net went 89, 54, 13, 16, 3 and 0 in seven rounds (``runs/027``). Two other
+net went 89, 54, 30, 13, 16, 3 and 0 in seven checks (``runs/027``). Two other
 ways were tried there and did not converge: leaving the kept net and its
 neighbours within 0.3 um ordinary with their wires (``runs/026``; the
 router took them up and counted no corner spacing against the held nets
