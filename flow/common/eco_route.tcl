@@ -448,7 +448,7 @@ proc nets_near_boxes {boxes margin} {
 # ECO_CHECK_MARGIN on the finding's layer ordinary with their wires; block keeps them held and
 # puts an obstruction over the finding's box, grown by ECO_BLOCK_MARGIN um, on its layer in every
 # later round. On the saved change of the tile of runs/026 (4 threads), the findings with a
-# routed net went 89, 54, 30, 13, 16, 3, 0 with release, and 460 nets were routed, 41,914
+# routed net went 89, 54, 13 (round 4), 16, 3, 0 with release, and 460 nets were routed, 41,914
 # kept; with unhold they went 89, 56, 77, 53, 52, 29, 15, 12, 5 in ten rounds, since the router
 # takes up the ordinary kept nets and counts no corner spacing against the held ones beside them;
 # with block the router ended each round from the second on with violations against the
