@@ -270,6 +270,15 @@ routing.
      - 0
      - tile: 4 opens, 41 corner spacings, 16 DRC markers
      - tile 23.72 mW at TT; 465 nets routed, 41,909 wires kept
+   * - 027
+     - lane_tile and estimator
+     - one ``make signoff`` from an empty ``build/`` (``292d7e0``, sign-off on ``e0a5f1f``), check rounds releasing both nets of a finding; tile SIGNOFF PASS; top SIGNOFF FAIL on hold
+     - tile +5.9 ps, top +9.2 ps
+     - 0
+     - tile +7.6 ps at FF; top -5.65 ps at SS, -0.9 ps at FF
+     - 0
+     - tile: 0; top: 0 (sign-off's routing check passes at both levels)
+     - tile 23.73 mW at TT; tile 460 nets routed, 41,914 kept; top 934 routed, 34,213 kept
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
