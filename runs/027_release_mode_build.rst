@@ -172,6 +172,16 @@ a top register fed from tile 1. The layout check counts insertion of
 top's registers, and 223.3 to 296.3 ps and 132.5 to 174.3 ps inside the
 tile; SLVT 9.07% (tile), 20.91% (top), 10.14% (block).
 
+The SS miss, read from sign-off's hold report: the path is the port's
+buffer alone (``input12291``, no hold buffer), launched at the reference
+register ``gen_lane[0].u_lane/u_updater/last_word[3]`` on
+``clkbuf_leaf_40_clock_lane0_net`` (605.1 ps, early) and captured on
+``clkbuf_leaf_44_clock_lane0_net`` (696.9 ps, late), 91.8 ps apart on two
+leaves of one lane tree below a common ``clkbuf_2_0__f_clock_lane0_net``.
+No clock net of lane 0 was released by the route (7 clock nets were,
+in lanes 2, 3 and 5 and the register file). Why the repair saw this path
+above its margin is not traced.
+
 Handoff and release bars
 ------------------------
 
