@@ -453,11 +453,15 @@ Flow
        and hold repair on the global route, detailed route (stops on
        violations), filler cells
    * - ``top-eco``
-     - ``eco_routed.odb``, ``eco.odb``, ``reports/eco_*``
+     - ``eco_routed.odb``, ``eco_hold_routed.odb``, ``eco.odb``,
+       ``reports/eco_*``
      - the last repair on the routed top's extraction: the clock groups
-       balanced again, electrical, setup and hold repair, incremental
-       global route, detailed route of every net along its guide, then
-       flavor swaps on the extraction of the new wires
+       balanced again, electrical, setup and hold repair, only the
+       changed nets routed again and every other wire kept
+       (``flow/common/eco_route.tcl``); then the routed result extracted
+       again and hold repaired on it (``eco_hold.tcl``, margin 10 ps),
+       its changed nets routed the same way; then flavor swaps on the
+       extraction of the new wires
    * - ``top-final``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
        ``final.gds``

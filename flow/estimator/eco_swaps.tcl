@@ -3,7 +3,7 @@ source flow/estimator/stage_procs.tcl
 source flow/common/flavor_swap.tcl
 source flow/estimator/flavor_hold.tcl
 tool_threads
-read_db build/estimator/eco_routed.odb
+read_db build/estimator/eco_hold_routed.odb
 read_top_corners
 set_asap7_rc
 set_dont_use $::env(DONT_USE_CELLS)

@@ -137,15 +137,18 @@ $(call TOP_STAGE_REPORTS,eco) &: $(TOP)/reports/eco_reports.sum
 # nets routed again. The tile's abstract that the top was placed and routed with must be the
 # routed tile's, byte for byte: sign-off's macro check compares them.
 $(TOP)/eco.sum: $(TOP)/routed.odb FORCE
-	$(call top_checksum,$(TOP)/routed.odb $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) flow/estimator/eco.tcl flow/estimator/clock_balance.tcl flow/estimator/clock_slew.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh flow/common/extract.tcl flow/estimator/eco_swaps.tcl flow/common/flavor_swap.tcl flow/estimator/flavor_hold.tcl flow/common/flavor_apply.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TOP_THREADS))
+	$(call top_checksum,$(TOP)/routed.odb $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) flow/estimator/eco.tcl flow/estimator/eco_hold.tcl flow/estimator/clock_balance.tcl flow/estimator/clock_slew.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh flow/common/extract.tcl flow/estimator/eco_swaps.tcl flow/common/flavor_swap.tcl flow/estimator/flavor_hold.tcl flow/common/flavor_apply.tcl $(TOP_STAGE_COMMON),$(ASAP7_USE_VT) $(DONT_USE_CELLS) $(TOP_THREADS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	@cmp $(TOP_TILE_LEF) $(TOP_TILE_FINAL_LEF) || { echo "FAIL: the routed tile's abstract differs from the one the top was placed with"; exit 1; }
 	$(call top_stage,eco_parasitics,EXTRACT_DB=$(TOP)/routed.odb EXTRACT_SPEF=$(TOP)/routed.spef $(TOP_OPENROAD) flow/common/extract.tcl)
 	$(call top_stage,eco,$(TOP_ENV) $(TOP_OPENROAD) flow/estimator/eco.tcl)
 	$(call top_stage,eco_route,ECO_DESIGN=estimator ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 scripts/eco_route_sessions.sh $(TOP_OPENROAD) flow/common/eco_route_finish.tcl)
+	$(call top_stage,eco_hold_parasitics,EXTRACT_DB=$(TOP)/eco_routed.odb EXTRACT_SPEF=$(TOP)/eco_routed.spef $(TOP_OPENROAD) flow/common/extract.tcl)
+	$(call top_stage,eco_hold,$(TOP_ENV) $(TOP_OPENROAD) flow/estimator/eco_hold.tcl)
+	$(call top_stage,eco_hold_route,sh -c 'if [ -f $(TOP)/eco_hold_changed.odb ]; then ECO_DESIGN=estimator ECO_STAGE=eco_hold ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 scripts/eco_route_sessions.sh $(TOP_OPENROAD) flow/common/eco_route_finish.tcl; else echo "eco hold: no change to route"; fi')
 	$(call top_stage,eco_swap_choice,$(TOP_ENV) $(TOP_OPENROAD) flow/estimator/eco_swaps.tcl)
-	$(call top_stage,eco_swaps,FLAVOR_DB_IN=$(TOP)/eco_routed.odb FLAVOR_SWAPS=$(TOP)/eco_swaps.txt FLAVOR_DB_OUT=$@ $(TOP_OPENROAD) flow/common/flavor_apply.tcl)
+	$(call top_stage,eco_swaps,FLAVOR_DB_IN=$(TOP)/eco_hold_routed.odb FLAVOR_SWAPS=$(TOP)/eco_swaps.txt FLAVOR_DB_OUT=$@ $(TOP_OPENROAD) flow/common/flavor_apply.tcl)
 
 # dead scan tie chains removed and the tree's nets renamed apart from its buffers
 $(TOP)/finished.sum: $(TOP)/eco.odb FORCE
