@@ -279,13 +279,23 @@ routing.
      - 0
      - tile: 0; top: 0 (sign-off's routing check passes at both levels)
      - tile 23.73 mW at TT; tile 460 nets routed, 41,914 kept; top 934 routed, 34,213 kept
+   * - 028
+     - lane_tile and estimator
+     - release 1.1: one ``make signoff`` from an empty ``build/`` (``1cf4345``), the top's hold repaired again on its routed, extracted database; SIGNOFF PASS at both levels and both release bars
+     - tile +5.9 ps, top +9.2 ps
+     - 0
+     - tile +7.6 ps at FF; top +9.0 ps at SS, +9.4 ps at FF
+     - 0
+     - tile: 0; top: 0 (sign-off's routing check passes at both levels)
+     - tile 23.73 mW, top 312.88 mW at TT; tile 460 nets routed, 41,914 kept; top 934 and 127 routed, 34,213 and 35,076 kept
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),
 coverage and mutants pass at both levels. The surviving mutants are listed
 in ``signoff/pending``.
 
-``runs/signoff.csv`` is written by ``signoff run --record``, from the
-whole runs of ``runs/014`` (``lane_tile``) and ``runs/018``
-(``estimator``); the run of ``runs/019`` wrote it again with every figure
-equal.
+``runs/signoff.csv`` is written by ``signoff run --record``. For release
+1.0 it came from the whole runs of ``runs/014`` (``lane_tile``) and
+``runs/018`` (``estimator``), and the run of ``runs/019`` wrote it again
+with every figure equal; it now holds release 1.1's figures, from the
+sign-off runs of ``runs/028``.
