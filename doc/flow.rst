@@ -191,7 +191,15 @@ built tree propagated and placement parasitics. They give the top its
 outline, pins and the tile's insertion delay, so that the top is placed,
 clocked and routed while the tile is routed. The top's last repair, its
 reports and its sign-off take the routed views, and the last repair stops
-unless the two abstracts are the same file. The abstract writer obstructs
+unless the two abstracts are the same file. The top's last repair times
+its new nets without wire and every other net with the extraction from
+before its route, and its route moves the wires beside the nets that it
+changes: in ``runs/027`` it ended at +10.0 ps of hold and the routed top
+read -4.86 ps at SS, on a capture port whose neighbour took a hold buffer
+and a new route (``runs/028``). So the routed result is extracted again
+and hold is repaired on it once more with a margin of 10 ps
+(``flow/estimator/eco_hold.tcl``), the nets that it changes routed by the
+same wire-keeping stage, before the flavor swaps. The abstract writer obstructs
 each occupied layer over the box of its shapes, which grew by 0.108 um with
 the tile's last wires in ``runs/015`` (sign-off's macro check failed on
 it), so ``views.tcl`` writes every obstruction over the whole outline; the

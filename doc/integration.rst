@@ -157,10 +157,13 @@ to each cell. The specification shares it as 2.5% in the top's grid, from
 the feed points to the tiles' M6 pins, and 0.5% in the tile, because the
 drops of the two levels add. Nothing of the 3% is left for the chip, so the
 feed points must be held at the full supply and any drop above them is the
-chip's to budget. The tile measured 0.41% on ``VSS`` (``runs/014``). The top measured
-1.81% on the worse rail (``runs/018``), within its share. The tile drew
-23.7 mW at TT in the workload run, and the top 313.9 mW with the tiles
-counted (``runs/014``, ``runs/018``).
+chip's to budget. In release 1.1 the tile measured 0.39% on ``VSS`` and
+0.35% on ``VDD``, and the top 1.81% on ``VSS`` and 1.70% on ``VDD``, within
+their shares (``runs/028``). The tile drew 23.73 mW at TT in the workload
+run, and the top 312.88 mW with the tiles counted: 8.51 mW in its own clock
+network, 6.31 mW in its registers, 1.45 mW in its logic, 2.21 mW of
+leakage, and 296.62 mW in the tiles and memories (``runs/028``; release
+1.0: 313.9 mW).
 
 Clocks
 ------
@@ -214,27 +217,31 @@ delay for each clock.
      - FF
      - Run
    * - top registers, late arrival
-     - 605.0 to 708.1 ps
-     - 396.1 to 482.9 ps
-     - layout check on the final top of ``runs/018``
+     - 643.6 to 714.4 ps
+     - 428.6 to 490.7 ps
+     - layout check on the final top of ``runs/028``
    * - tile registers, late arrival, flat
-     - 634.1 to 719.5 ps
-     - 414.3 to 469.3 ps
-     - flat timing check, ``runs/018``
+     - 636.0 to 742.9 ps
+     - 421.9 to 488.2 ps
+     - flat timing check, ``runs/028``
    * - tile registers from the tile's clock pin
-     - 227.6 to 299.5 ps
-     - 135.0 to 176.3 ps
-     - finished tile, ``runs/014``
+     - 223.3 to 296.3 ps
+     - 132.5 to 174.3 ps
+     - layout check on the finished tile of ``runs/028``
 
 The layout check times each level in a session of its own with the
 functional constraints, extracted parasitics and propagated clocks, and
 gives the late arrival of each register. It leaves the tiles and memories
 out of the top's figures; the flat timing check gives the tiles' registers
 through both netlists. ``clk_fabric`` reaches the top's fabric registers at
-100.9 to 106.0 ps at SS and 59.7 to 64.1 ps at FF, late arrival (layout
-check, ``runs/018``). The top's wide ``clk_core`` range comes from the
-register file's gated banks, whose registers stand beside their lanes
-(``runs/016`` to ``runs/018``).
+98.8 to 104.9 ps at SS and 58.7 to 63.4 ps at FF, late arrival (layout
+check, ``runs/028``). Sign-off puts the mean arrival at the top's port
+registers at 646.0 ps at SS, 507.6 ps at TT and 430.7 ps at FF for
+``clk_core``, and 94.4, 70.4 and 56.6 ps for ``clk_fabric`` (``runs/028``).
+The spread of ``clk_core`` at the top's registers is 70.8 ps at SS and
+62.1 ps at FF in release 1.1 (``runs/028``); in release 1.0 it was 103.1
+and 86.8 ps, from the register file's gated banks, whose registers stand
+beside their lanes (``runs/016`` to ``runs/018``).
 
 In shift both pins take 10 ns test clocks. These need not be aligned with
 each other, because no chain crosses between the domains and the shift
@@ -311,19 +318,20 @@ during shift. The memories are on no chain.
      - the top's core domain
      - ``clk_core``
      - 1,469
-     - ``runs/016``
+     - ``runs/028``
    * - ``scan_in[36]``, ``scan_out[36]``
      - the top's fabric domain
      - ``clk_fabric``
      - 143
-     - ``runs/016``
+     - ``runs/028``
 
 Each chain stays in one clock domain. A full load takes 1,469 shift
 cycles, the length of the longest chain. ``SDFH`` stores the inverse of its
 scan input, so the data inverts at every stage, and a chain of odd length
 delivers its data inverted. The chains of the top's logic are stitched
-by location after placement, so their order and exact lengths must be taken
-from the hand-off netlist.
+after placement, by clock net first and then by location (release 1.1), so
+their order must be taken from the hand-off netlist. The spare flops are on
+no chain.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -363,7 +371,7 @@ The check shifted random data through all 41 chains (the tile's four alone,
 then the 37 of the top with the tile linked in) for their length plus 100
 cycles, compared each bit that came out, found all clock gates clocked with
 ``scan_en`` high, no change of a test control near a test clock edge and
-no reset port asserted while ``scan_en`` was high (``runs/016``). It runs on the netlists without delays, with one test clock
+no reset port asserted while ``scan_en`` was high (``runs/028``). It runs on the netlists without delays, with one test clock
 on both clock pins, and simulates one capture cycle. No constraint mode
 times capture.
 
@@ -395,10 +403,13 @@ holds every other wire as a fixed special wire while the router runs and
 puts it back unchanged (``make tile-eco-proof``). The final stage of each
 level checks that every spare that is not in use is still whole and tied.
 
-Release 1.0 has no spare cells. They come with the flow of release 1.1,
-which is not released: its candidate build signs off the tile but not the
-top (``runs/023``), and the hand-off views and figures of these notes are
-release 1.0's until it is.
+Release 1.0 has no spare cells; release 1.1 has them at both levels
+(``runs/028``). The last repair of both levels, and the top's second hold
+pass, are routed by the same wire-keeping stage: in ``runs/028`` the tile's
+last repair routed 460 nets and kept 41,914 wires, the top's 934 and
+34,213, and its second hold pass 127 and 35,076, with no held wire
+changed. The proof on a scratch copy of the tile routed one spare buffer
+(4 nets routed, 42,370 kept), and no layer below M1 of its GDS changed.
 
 Registers
 ---------
@@ -557,8 +568,9 @@ on the outputs.
 
 ``make handoff`` compares each corrected model with the routed top at the
 points it was fitted at (``build/handoff/model_compare.tsv``). On the
-release database (``runs/018``) all 104 figures agreed with the top timed
-without driving cells to the tenth of a ps, the comparison's precision.
+database of release 1.1 (``runs/028``) all 104 figures agreed with the top
+timed without driving cells to the tenth of a ps, the comparison's
+precision, as they did on release 1.0's (``runs/018``).
 Elsewhere the models are estimates:
 
 * Clock-to-output is fitted at 10 and 30 fF and interpolated between and
@@ -566,21 +578,22 @@ Elsewhere the models are estimates:
   compared in the run of this release.
 * All arcs were made for ideal edges at the data and clock ports. With
   the constraints' ``BUFx4_ASAP7_75t_L`` on every input, the top's own
-  timing differs from the models by -12.8 to +9.6 ps on setup and hold and
-  by -20.1 to -10.9 ps on clock-to-output at SS (-4.2 to +3.2 ps and -7.8
-  to -4.9 ps at FF), the latter through the driver of ``clk_core``
-  (``top_ps`` in the comparison, ``runs/018``).
+  timing differs from the models (model less top) by -12.0 to +7.6 ps on
+  setup and hold and by -17.9 to -10.6 ps on clock-to-output at SS (-4.4
+  to +3.0 ps and -7.5 to -4.8 ps at FF), the latter through the driver of
+  ``clk_core`` (``top_ps`` in the comparison, ``runs/028``).
 * The 37 ``scan_out`` outputs have no late path in functional mode and
   keep the writer's late table.
 
 Open items
 ----------
 
-Both levels give SIGNOFF PASS (``runs/014`` for the tile, ``runs/018`` for
-the top). One ``make signoff`` from an empty ``build/`` on commit
-``0b3819c`` built the same database again with the same figures, and
-``make handoff`` built these views from it (``runs/019``). What the
-sign-off leaves as estimates, and what integration should know:
+Both levels give SIGNOFF PASS, and SIGNOFF PASS under
+``signoff run --release``, on release 1.1: one ``make signoff`` from an
+empty ``build/`` on commit ``1cf4345``, and ``make handoff`` built these
+views from it (``runs/028``). Release 1.0 (commit ``0b3819c``,
+``runs/019``) stays buildable. What the sign-off leaves as estimates, and
+what integration should know:
 
 .. list-table::
    :header-rows: 1
@@ -590,21 +603,28 @@ sign-off leaves as estimates, and what integration should know:
      - Figure
      - Run
    * - top hold at the capture inputs
-     - +2.9 ps at FF, +6.6 ps at TT and +8.0 ps at SS, from ``cap7_word[12]``
-       into lane 7's capture register, with the ports driven by
-       ``BUFx4_ASAP7_75t_L``; the chip's drivers on the capture inputs must
-       not be faster than that
-     - ``runs/018``
+     - +9.4 ps at FF (``cap5_word[10]``), +16.1 ps at TT (``cap0_word[19]``)
+       and +9.0 ps at SS (``cap0_word[20]``), each into its lane's capture
+       register, with the ports driven by ``BUFx4_ASAP7_75t_L``; the chip's
+       drivers on the capture inputs must not be faster than that
+     - ``runs/028``
    * - memories' timing and power
      - the memories' views are typical only, with 10% derates, so every path
        through a memory, the macro's power and its IR drop are estimates
      - every run
    * - DRC of the top
      - passed on the 308 of 1,536 windows drawn
-     - ``runs/018``
+     - ``runs/028``
+   * - findings of the router's checker between two kept wires
+     - 91 at the top and 172 in the tile after the last route, none with a
+       routed net (end-of-line keep-out, metal, corner and end-of-line
+       spacing, minimum width); the routed databases before the last repair
+       of ``runs/027`` had 93 and 164 (``runs/028``); sign-off's routing check passes and
+       no check of this project counts them
+     - ``runs/028``
    * - hand-off timing models
      - agree with the routed top without drivers at their fitted points,
        but made for ideal edges at the ports, where a driver on
-       ``clk_core`` moves clock-to-output by up to 20.1 ps at SS (Timing
+       ``clk_core`` moves clock-to-output by up to 17.9 ps at SS (Timing
        models)
-     - ``make handoff`` on ``runs/018``
+     - ``make handoff`` on ``runs/028``

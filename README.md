@@ -12,72 +12,63 @@ which holds eight `fakeram7_256x32` capture memories and eight
 
 ![top after routing](runs/estimator_small.png)
 
-The top after its last repair (`runs/018`), 1,274.8 by 113.7 um, drawn from
-its GDS by `scripts/gds_picture.py` with the routing metals M2 to M7. The
-eight tiles stand in a row along the north edge above the spine of
-memories and common logic. The tile's own picture is in
-`runs/lane_tile_routed.png`.
+The top of release 1.1 after its last repair (`runs/028`), 1,274.8 by
+113.7 um, drawn from its GDS by `scripts/gds_picture.py` with the routing
+metals M2 to M7. The eight tiles stand in a row along the north edge above
+the spine of memories and common logic. The tile's own picture is in
+`runs/lane_tile_routed.png` (release 1.1 too).
 
 ## Status
 
-Release 1.0 (commit `0b3819c`, below) is the signed-off release: one
-`make signoff` from an empty `build/` on that commit gives SIGNOFF PASS at
-both levels with every own check passing (`runs/019`).
+Release 1.1 (commit `1cf4345`, below) is the signed-off release: one
+`make signoff` from an empty `build/` on a clean clone of that commit gave
+SIGNOFF PASS at both levels with every own check passing, and
+`signoff run --release` gave SIGNOFF PASS at both levels (`runs/028`). It
+adds spare cells at both levels, a last repair at both levels that routes
+only the nets it changes and keeps every other wire, and a top clock tree
+that needs 457 hold buffers at routing and last repair where release 1.0
+needed 5,388.
 
-The flow on `main` is not signed off at the top. It adds spare cells at
-both levels (a spare flop in one group of four), hold repair with the
-kit's delay cells, memories clocked ahead of their lane registers, scan
-chains stitched by clock net at the top, a clock buffer for clock pins
-over the slew limit at the top, and last repairs that hold every wire they
-do not touch as fixed special wires while the router runs, with check
-rounds by the router's checker that release both nets of each finding
-(`runs/024` to `runs/027`). Its latest build:
-
-* `runs/027` (`292d7e0`, sign-off on `e0a5f1f`, which changes only the
-  pending list): tile **SIGNOFF PASS**, its last repair the wire-keeping
-  stage (460 nets routed, 41,914 kept), and the stage's proof passing; top
-  **SIGNOFF FAIL** on hold, -5.65 ps at SS on a capture port and -0.9 ps
-  at FF on a scan path, after a last repair that kept 34,213 wires and
-  ended at +10.0 ps on its own figures.
-
-Earlier builds (`runs/023`, `runs/025`, `runs/026`) are recorded in
-`runs/`.
+Release 1.0 (commit `0b3819c`) stays buildable and is described in its
+own section (`runs/019`).
 
 Each open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the column Run (records in `runs/`),
-built by the flow scripts of the commit named beside each. The top's timing rests on
-the tile's timing views and on the memories' typical-only views with 10%
-derates, so its figures are estimates. The database of `runs/014` and
-`runs/018` was built again by one `make signoff` from an empty `build/` on
-commit `0b3819c` (`runs/019`), with the same sign-off figures, own check
-figures and pictures, so each figure below is also that run's.
+Figures of release 1.1 come from `runs/028`: one `make signoff THREADS=6
+TOP_THREADS=12 SIGNOFF_JOBS=9` from an empty `build/` on a clean clone of
+commit `1cf4345`, which built and signed off both levels and ran every own
+check. The top's timing rests on the tile's timing views and on the
+memories' typical-only views with 10% derates, so its figures are
+estimates. Release 1.0's figure stands beside each where it differs (its
+runs: `runs/014` for the tile, `runs/018` for the top, both built again
+by `runs/019`).
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +3.7 ps at SS, +153.2 ps at TT, +199.3 ps at FF; top: +8.8 ps at SS, +173.0 ps at TT, +245.6 ps at FF; flat between registers: +3.7 ps at SS (inside tile 3, the tile's own worst path), +245.6 ps at FF (`check-flat-timing`) | `runs/014`, `runs/018` | `9e1959d`, `7fb2f0b` |
-| Hold | 8 ps uncertainty, SS, TT and FF | tile: +6.4 ps at FF, +13.9 ps at TT, +21.1 ps at SS; top: +2.9 ps at FF, +6.6 ps at TT, +8.0 ps at SS on `cap7_word[12]` into lane 7's capture register; flat: +1.4 ps at FF on the same path, +5.6 ps at FF between registers | `runs/014`, `runs/018` | `9e1959d`, `7fb2f0b` |
-| Fabric clock | 2.0 ns | met in both modes at every corner | `runs/018` | `7fb2f0b` |
-| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`) | top testbench, workload run, `runs/018` | `7fb2f0b` |
-| Tile latency | at most 10 cycles | 6 cycles (feed register to variance register), asserted in every tile bench run on the RTL (`bench`) and on the final netlist (`gatesim`) | `runs/014` | `9e1959d` |
-| Access time | at most 16 core cycles | 11 in the RTL; every access of every top bench test read 10 to 12 (the bench's figure can read up to 2 high), on the RTL and on the final netlists (`bench`, `gatesim`) of `runs/017`; every test passes the bound on the final netlist of `runs/018` | `runs/017`, `runs/018` | `9d52a87` |
-| Tile size | about 26,000 cells (first estimate), at most 52,000 | 38,590 at synthesis, 42,111 placed | `runs/014` | `9e1959d` |
-| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 42,594 placed, of them 10,141 hold buffers (4,753 from the tree stage, 589 from routing, 4,799 from the last repair) | `runs/018`, `runs/020` | `7fb2f0b` |
-| Whole block | about 224,000 placed cells (first estimate) | 379,482 placed (eight tiles and the top) | `runs/014`, `runs/018` | `7fb2f0b` |
-| Tile utilization | 58% at the start | 58.25% at the floorplan, 63.0% finished | `runs/014` | `9e1959d` |
-| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | `runs/014`, `runs/018` | `7fb2f0b` |
-| Channels between tiles | at most 10 um | 5.076 um | `runs/018` (`make check-layout`) | `7fb2f0b` |
-| SLVT share | at most 32% | tile 10.28%, top 16.46%, whole block 10.97% (finished) | `runs/018` (`make check-layout`) | `7fb2f0b` |
-| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | `runs/014`, `runs/018` | `7fb2f0b` |
-| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | `runs/014`, `runs/018` | `7fb2f0b` |
-| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.37% (VDD), 0.41% (VSS); top: 1.70% (VDD), 1.81% (VSS) | `runs/014`, `runs/018` | `7fb2f0b` |
-| Clock slew | 60 ps at TT | tile: 17.8 ps; top: 26.9 ps | `runs/014`, `runs/018` | `7fb2f0b` |
-| Power | figure only | tile: 23.7 mW at TT on the workload run; top: 313.9 mW with the tiles counted | `runs/014`, `runs/018` | `7fb2f0b` |
-| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | `runs/014`, `runs/018` | `7fb2f0b` |
-| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile | `runs/018` (`make check-slice`) | `7fb2f0b` |
-| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | `runs/018` | `7fb2f0b` |
+| Target | Specification | Release 1.1 (`runs/028`) | Release 1.0 |
+|---|---|---|---|
+| Compute clock, setup | 888 ps at SS, 5% OCV, 27 ps uncertainty | tile: +5.9 ps at SS, +157.1 ps at TT, +202.9 ps at FF; top: +9.2 ps at SS, +195.3 ps at TT, +269.5 ps at FF; flat between registers: +5.9 ps at SS (inside tile 1, the tile's own worst path), +269.5 ps at FF (`check-flat-timing`) | tile +3.7 ps, top +8.8 ps, flat +3.7 ps at SS |
+| Hold | 8 ps uncertainty, SS, TT and FF | tile: +7.6 ps at FF, +14.9 ps at TT, +25.3 ps at SS; top: +9.4 ps at FF (`cap5_word[10]`), +16.1 ps at TT (`cap0_word[19]`), +9.0 ps at SS (`cap0_word[20]`), each a capture input into its lane's capture register; flat between registers: +5.4 ps at FF, +21.3 ps at SS | tile +6.4 ps, top +2.9 ps, flat +5.6 ps at FF |
+| Fabric clock | 2.0 ns | met in both modes at every corner | met |
+| Throughput | 256 cycles a pass | 256 (`FIGURE cycles_per_pass`, top testbench, workload run) | 256 |
+| Tile latency | at most 10 cycles | 6 cycles (feed register to variance register), asserted in every tile bench run on the RTL (`bench`) and on the final netlist (`gatesim`) | 6 |
+| Access time | at most 16 core cycles | 11 in the RTL (the bench's figure can read up to 2 high); every test of the top bench passes the bound on the RTL and on the final netlist (`bench`, `gatesim`) | 11 |
+| Tile size | about 26,000 cells (first estimate), at most 52,000 | 38,590 at synthesis, 42,301 placed, 41,923 without its 378 spare cells | 42,111 placed |
+| Top own size | about 16,000 cells (first estimate), at most 32,000 | 27,243 at synthesis, 33,738 placed, 33,346 without its 392 spare cells and their ties; 813 hold buffers (356 from the tree stage, 70 from routing, 387 from the last repair) | 42,594 placed, 10,141 hold buffers |
+| Whole block | about 224,000 placed cells (first estimate) | 372,146 placed (eight tiles and the top, spares counted) | 379,482 |
+| Tile utilization | 58% at the start | 58.25% at the floorplan, 63.4% finished | 63.0% finished |
+| Outlines | tile 9,256 um2, top 144,911 um2 (fixed at RTL freeze) | tile 153.04 x 60.48 um (9,255.6 um2); top 1,274.83 x 113.67 um (144,910.2 um2) | the same |
+| Channels between tiles | at most 10 um | 5.076 um (`make check-layout`) | 5.076 um |
+| SLVT share | at most 32% | tile 9.07%, top 20.88%, whole block 10.14% (`make check-layout`) | 10.28%, 16.46%, 10.97% |
+| Routing | tile M2 to M6, top M2 to M7 | 0 router violations at both levels | 0 |
+| DRC, LVS | no class of error beyond a stock block's | tile: pass (36 of 112 windows drawn), pass; top: pass (308 of 1,536 windows drawn), pass | the same windows, pass |
+| Static IR drop | 0.5% in the tile, 2.5% at the top | tile: 0.35% (VDD), 0.39% (VSS); top: 1.70% (VDD), 1.81% (VSS) | tile 0.41%, top 1.81% |
+| Clock slew | 60 ps at TT | tile: 16.9 ps; top: 34.2 ps | 17.8 ps, 26.9 ps |
+| Port skew | at most 44.4 ps at the port registers | tile: 33.1 ps; top: 25.7 ps (`clk_core`), 2.3 ps (`clk_fabric`) | top 12.1 ps |
+| Power | figure only | tile: 23.73 mW at TT on the workload run; top: 312.88 mW with the tiles counted | 23.7 mW, 313.9 mW |
+| Coverage | 90% of lines and branches | tile: 100% and 100%; top: 98.1% and 97.6% | the same |
+| Slice placement | every sliced flop on its scripted site after routing | 1,280 sliced flops, all exactly on their sites in the finished tile (`make check-slice`) | the same |
+| Bypass | back-to-back and two-apart hits on one table bin | pass on the RTL (`bench`) and on the final netlist (`gatesim`), test `bypass` | pass |
 
 ## Building and handing off
 
@@ -130,6 +121,10 @@ from an empty `build/` built and signed off both levels in 6,143 s with
 nothing else running but one CI run in its first phase (top routing 1,452 s, its last repair 1,253 s, its
 sign-off about 2,290 s beside `make checks`), and `make handoff THREADS=3`
 took 308 s after it.
+In `runs/028` (release 1.1) the same `make signoff` from an empty `build/`
+took 7,947 s with one CI run and the tile's ECO proof beside it (the top's
+last repair 2,759 s with both of its routes, its sign-off 2,148 s
+beside `make checks`), and `make handoff THREADS=3` 330 s after it.
 
 `make handoff` writes the top's GDS with the tiles merged, its abstract
 LEF, both netlists with black boxes for the memories, late and early
@@ -137,9 +132,10 @@ Liberty models at SS and FF, SPEF of both levels and SDC of both modes,
 reads each back with the tool that uses it, and compares the models' port
 timing with the routed top's (`build/handoff/model_compare.tsv`). The
 integration notes (`doc/integration.rst`) explain each view and what is not
-signed off. On the release database it took 308 s (`THREADS=3`, `runs/019`), and
-every model agreed with the routed top without drivers to the
-comparison's tenth of a ps at its fitted points (`runs/018`, `runs/019`).
+signed off. On the database of release 1.1 it took 330 s (`THREADS=3`,
+`runs/028`; 308 s on release 1.0's, `runs/019`), and every model agreed
+with the routed top without drivers to the comparison's tenth of a ps at
+its fitted points (`runs/028`; `runs/018` and `runs/019` for 1.0).
 
 The project's own checks (scan shift, four-state reset, flat timing, slice,
 threshold voltage mix and floorplan) are described in `doc/checks.rst`.
@@ -168,44 +164,68 @@ Open items of `signoff/pending`, one line each:
 * `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
 
-## Release 1.1 (not released)
+## Release 1.1
 
-Release 1.1 is to make the block ready for a late functional fix: spare
-cells at both levels, a last repair that keeps its wires, and the top's
-hold buffers recovered at their cause (`runs/020` records release 1.0's
-baseline). Its latest build is `runs/027`: one `make signoff THREADS=6
-TOP_THREADS=12 SIGNOFF_JOBS=9` from an empty `build/` on a clean clone of
-`292d7e0`, with sign-off on `e0a5f1f` (the pending list changed, no file
-that a stage reads). The tile is signed off, and passes its release bar
-(`make release-lane-tile`, 27 checks); the top is not, so its release bar
-was not run, and release 1.0 stays the signed-off release. `make handoff`
-ran on the build (319 s).
+Release 1.1 is the database that one `make signoff THREADS=6
+TOP_THREADS=12 SIGNOFF_JOBS=9` builds from an empty `build/` on commit
+`1cf4345`, followed by `make handoff THREADS=3` (`runs/028`: 7,947 s and
+330 s). Its verdicts: `lane_tile` SIGNOFF PASS (26 checks) and SIGNOFF
+PASS under `signoff run --release` (27 checks); `estimator` SIGNOFF PASS
+(29 checks) and SIGNOFF PASS under `signoff run --release` (30 checks;
+`make release-lane-tile release-estimator`). The lock check is not
+applicable in the clean clone; `signoff lock` gave LOCK PASS in the
+project's checkout.
 
-| Target of 1.1 | Release 1.0 | Latest build | Run |
+What changed from release 1.0 (`runs/020` records 1.0's baseline, and
+`runs/021` to `runs/028` the steps; the RTL and both testbenches are
+1.0's):
+
+* Spare cells at both levels after global placement: in each group an
+  inverter, a buffer, `NAND2`, `NOR2`, `AOI21` and `OAI21`, and a scan
+  flop in one group of four, inputs tied, outputs free, dont_touch, named
+  by their grid point (`spare_x0077_y0023_nand2`); the tile 378 cells in
+  52 groups, the top 392 in 54 (floorplan manual, Spare cells).
+* One wire-keeping ECO stage in `flow/common/eco_route.tcl`, the last
+  repair of both levels and the route of any later metal-only change:
+  every kept net is held as fixed special wires while the router routes
+  the changed nets, and check rounds by the router's checker release both
+  nets of each finding (`doc/flow.rst`). The proof (`make
+  tile-eco-proof`) routes a spare buffer on a scratch copy of the tile and
+  compares the two GDS layer by layer.
+* At the top, the routed result of the last repair is extracted again
+  and its hold repaired once more with a margin of 10 ps, routed by the
+  same stage (`flow/estimator/eco_hold.tcl`), since the repair's own
+  +10.0 ps read -4.86 ps on the routed top of `runs/027` (`runs/028`).
+* The top's hold repair at every stage may use the kit's LVT delay cells
+  (`HBnxp67`), which the platform's don't-use list bars with every `*xp*`
+  cell; the memories' clock pins hang on their lane's register tree ahead
+  of the registers that feed them; the scan chains are stitched by clock
+  net first, so that fewer hops cross between clock groups; clock pins over
+  the slew limit get a buffer among them in the last repair (`runs/020`
+  gives the causes, `runs/023` to `runs/025` the changes).
+
+| Target of 1.1 | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
-| top hold buffers, routing and last repair, at most 1,500 | 5,388 (589 and 4,799; 4,753 more at the tree) | 401 (70 and 331; 356 more at the tree) | `runs/020`, `runs/027` |
-| top own placed cells without spares, at most 39,000 | 42,594 | 33,290 | `runs/020`, `runs/027` |
-| tile placed cells without spares, no worse than 1.0 | 42,111 | 41,923 (42,301 with 378 spares) | `runs/014`, `runs/027` |
-| spare cells at both levels | none | tile 378 in 52 groups, top 392 in 54 groups (a flop in one group of four) | `runs/021`, `runs/025` |
-| last repair is the wire-keeping stage | no | tile: yes, 460 nets routed, 41,914 kept; top: yes, 934 routed, 34,213 kept; no held wire changed | `runs/027` |
-| sign-off within 2 ps of the last repair's figures | | tile: setup +5.917 against +5.92 ps, hold +7.604 against +7.60 ps; top: setup +9.161 against +9.16 ps, hold -5.65 against -4.86 ps on the extracted database (within 2 ps; the hold itself misses) | `runs/027` |
-| ECO stage's proof with a spare buffer | | 4 nets routed, 42,370 kept, 0 changed; no layer below M1 changed (`check-gds-layers`), which fails on a moved cell (`runs/022`) | `runs/027` |
-| SIGNOFF PASS at both levels | both | tile PASS; top FAIL on hold (-5.65 ps at SS, -0.9 ps at FF) | `runs/027` |
-| power at TT no higher than 313.9 mW | 313.9 mW | 312.86 mW (tile 23.73 mW, 23.7 in 1.0) | `runs/027` |
-| port skew, clock slew, IR drop | 12.1 ps, 26.9 ps, 1.81% | 25.7 ps, 34.2 ps, 1.81% (VSS; VDD 1.70%) | `runs/018`, `runs/027` |
-| `make checks` passing | passing | scan, four-state, slice, layout pass; flat timing fails (hold -3.6 ps at FF) | `runs/027` |
+| top hold buffers, routing and last repair, at most 1,500 | 5,388 (589 and 4,799; 4,753 more at the tree) | 457 (70 and 387, of them 56 from the second hold pass; 356 more at the tree) | `runs/020`, `runs/028` |
+| top own placed cells without spares, at most 39,000 | 42,594 | 33,346 (33,738 with 392 spares and ties) | `runs/020`, `runs/028` |
+| tile placed cells without spares, no worse than 1.0 | 42,111 | 41,923 (42,301 with 378 spares) | `runs/014`, `runs/028` |
+| spare cells at both levels, counted | none | tile 378 in 52 groups, top 392 in 54 groups | `runs/021`, `runs/028` |
+| last repair of both levels is the wire-keeping stage | no (every net routed again) | tile: 460 nets routed, 41,914 kept; top: 934 routed, 34,213 kept, then 127 routed and 35,076 kept by the second hold pass; no held wire changed | `runs/028` |
+| sign-off within 2 ps of the last repair's own figures | | tile: setup +5.917 against +5.92 ps, hold +7.604 against +7.60 ps; top: setup +9.173 against +9.17 ps, hold +9.031 ps at SS and +9.387 ps at FF against +9.11 ps | `runs/028` |
+| ECO stage's proof with a spare buffer, and its failing copy | | 4 nets routed, 42,370 kept, 0 held changed; no layer below M1 changed (`check-gds-layers`: M1, M2, V1, V2, M3, V3, M4, V4, M5 changed); the check fails on a copy with a moved cell (`runs/022`) | `runs/028` |
+| SIGNOFF PASS at both levels | both | both, and both release bars | `runs/019`, `runs/028` |
+| `make checks` passing | passing | passing (scan 41 chains, four-state, slice, layout, flat timing) | `runs/028` |
+| port skew, clock slew, IR drop, SLVT share | 12.1 ps, 26.9 ps, 1.81%, 16.46% top | 25.7 ps, 34.2 ps, 1.81% (VSS; VDD 1.70%), 20.88% top (limits 44.4 ps, 60 ps, 2.5%, 32%) | `runs/018`, `runs/028` |
+| power at TT no higher than 1.0's | 313.9 mW | 312.88 mW (top clock network 8.51 mW, registers 6.31, logic 1.45, leakage 2.21; tiles and memories 296.62) | `runs/018`, `runs/028` |
 
-The stage's check rounds now take the wires off both nets of each finding
-of the router's checker; the two earlier ways (neighbours left ordinary,
-obstructions over findings) did not converge (`runs/027`). The top's last
-repair ended at +10.0 ps of hold on its own figures and the routed top read
--4.86 ps; the cause is not yet traced.
+The last repair's figures at the top are those of the flavor swaps after
+the second hold pass (`eco_swap_choice.log`: worst setup +9.17 ps, worst
+hold +9.11 ps over SS and FF), on the extraction of the routed top.
 
 Open items of `signoff/pending` for 1.1, one line each:
 
-* `estimator:slack:hold/*/FF`: -0.905 ps at FF on a scan path in `runs/027`
-* `estimator:slack:hold/*/SS`: -5.65 ps at SS on the capture port `cap0_word[3]` in `runs/027`
-* `check-flat-timing`: hold -3.6 ps at FF into lane 1's updater in `runs/027`; the tiles' views have scalar arcs at an ideal input slew
+* `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
+* `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
 
 ## Layout of the repository
 
