@@ -222,13 +222,14 @@ ci:
 # routing beside the tile's routing (on the tile's early views), the tile's sign-off beside the
 # top's last repair, and the top's sign-off beside the checks. Each verdict is kept beside its
 # run's folder, and the target fails unless both levels pass and every own check passes.
-.PHONY: signoff signoff-lane-tile signoff-estimator tile-routed top-routed
+.PHONY: signoff signoff-lane-tile signoff-estimator signoff-estimator-eco tile-routed top-routed
 signoff:
 	$(MAKE) --no-print-directory -j2 tile-early-views top-synth
-	$(MAKE) --no-print-directory -j2 tile-routed top-routed
-	$(MAKE) --no-print-directory -j2 signoff-lane-tile top-final
-	$(MAKE) --no-print-directory -k -j4 signoff-estimator checks
-	@grep -q "^SIGNOFF PASS" build/signoff/lane_tile.log && grep -q "^SIGNOFF PASS" build/signoff/estimator.log
+	$(MAKE) --no-print-directory -j3 tile-routed top-routed eco-patch
+	$(MAKE) --no-print-directory -j2 signoff-lane-tile eco-final
+	$(MAKE) --no-print-directory -k -j6 signoff-estimator signoff-estimator-eco checks checks-eco eco-reports eco-gds-layers
+	@grep -q "^SIGNOFF PASS" build/signoff/lane_tile.log && grep -q "^SIGNOFF PASS" build/signoff/estimator.log \
+	  && grep -q "^SIGNOFF PASS" build/signoff/estimator_eco.log
 
 # the tile from its tree to its routed views, and the top from its synthesis to its routing
 tile-routed:
@@ -240,15 +241,15 @@ top-routed:
 
 SIGNOFF_JOBS ?= 6
 
-signoff-lane-tile signoff-estimator: signoff-%:
+signoff-lane-tile signoff-estimator signoff-estimator-eco: signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) --record > build/signoff/$(subst -,_,$*).log 2>&1 || true
 	@tail -1 build/signoff/$(subst -,_,$*).log
 
 # The release bars at one level (nothing may stand open), in a folder of their own beside the
 # sign-off run's.
-.PHONY: release-lane-tile release-estimator
-release-lane-tile release-estimator: release-%:
+.PHONY: release-lane-tile release-estimator release-estimator-eco
+release-lane-tile release-estimator release-estimator-eco: release-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$(subst -,_,$*).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$(subst -,_,$*)_release > build/signoff/$(subst -,_,$*)_release.log 2>&1 || true
 	@tail -1 build/signoff/$(subst -,_,$*)_release.log
@@ -270,3 +271,4 @@ ci-top-floorplan:
 	CHECK_DB=$(TOP)/floorplan.odb TILE_LEF=$(TOP_TILE_LEF) $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/ci_top_floorplan.log
 
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk

@@ -534,7 +534,9 @@ Global registers sit at ``haddr[15:12] = 0``, and lane N's at
    * - 0x008
      - STATUS
      - R
-     - 2:0 state, 15:8 pass, 23:16 replay word, 24 results valid
+     - 2:0 state, 15:8 pass, 23:16 replay word, 24 results valid,
+       25 flagged (from release 1.2; reads 0 in releases 1.0 and 1.1);
+       other bits read 0
    * - 0x010 to 0x01C
      - VARIANCE0 to 3
      - R, idle
@@ -564,8 +566,14 @@ Global registers sit at ``haddr[15:12] = 0``, and lane N's at
 busy. STATUS pass and replay word give the pass and address being read
 from the capture memory. They hold their last values after replay and
 return to 0 at the arm command. Results valid is cleared by the arm and
-analyse commands. A read of a write-only register, a write of a read-only
-register and every address not listed end in ERROR.
+analyse commands. Flagged is 1 while results valid is 1 and the lane's
+FLAGS register is not 0, and 0 otherwise. It rises in the cycle in which
+results valid rises, since the analysis writes FLAGS and sets results
+valid in the same cycle, and falls with results valid at the arm and
+analyse commands and at a core reset. A poll loop on STATUS then learns in
+one read that the results are ready and whether any flag is set, and needs
+to read FLAGS only when flagged is 1. A read of a write-only register, a
+write of a read-only register and every address not listed end in ERROR.
 
 Requests that meet
 ------------------
@@ -592,6 +600,10 @@ Requests that meet
    * - Start word in the cycle after address 255 is written, with ready
        still high
      - ignored
+   * - STATUS read in the cycle in which the lane's results are written
+     - results valid and flagged are sampled in the same cycle: both read
+       as before the write (0), or both as after it, never flagged without
+       results valid (release 1.2)
    * - Several lanes queued for analysis at once
      - served one at a time, round robin; each lane stays busy, ready low,
        until its results are written

@@ -26,6 +26,12 @@ top_function() {
   signoff run signoff/estimator.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_estimator
 }
 
+# release 1.2's patch applied to a copy of the sources, then the change's function checks
+eco_function() {
+  make eco-source &&
+    signoff run signoff/estimator_eco.toml --only lock,design,bench,mutants --out build/ci/signoff_estimator_eco
+}
+
 # the tile through global placement, then its early sign-off on that database
 tile_flow() {
   make ci-flow THREADS="$threads" &&
@@ -48,7 +54,7 @@ top_early() {
   [ "$early" = 0 ] && [ "$floorplan" = 0 ]
 }
 
-names=(vectors tile_function top_function tile_flow top_early)
+names=(vectors tile_function top_function eco_function tile_flow top_early)
 for name in "${names[@]}"; do
   step "$name" "$name" &
 done
