@@ -64,14 +64,14 @@ $(ECO)/patch.tsv: $(ECO)/patch.sum
 eco-route: $(ECO)/eco_routed.odb
 
 $(ECO)/route.sum: $(ECO)/patch.tsv $(FINAL_TOP)/final.odb FORCE
-	$(call checksum,$(ECO)/patch.tsv $(FINAL_TOP)/final.odb flow/eco/apply.tcl flow/common/spare_cells.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh $(TOP_COMMON),$(TOP_THREADS))
+	$(call checksum,$(ECO)/patch.tsv $(FINAL_TOP)/final.odb flow/eco/apply.tcl flow/eco/place_patch.py flow/common/spare_cells.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh $(TOP_COMMON),$(TOP_THREADS))
 
 $(ECO)/eco_routed.odb: $(ECO)/route.sum
 	$(call final_stage,$(ECO),apply,ECO_START=$(FINAL_TOP)/final.odb ECO_PATCH=$(ECO)/patch.tsv $(TOP_OPENROAD) flow/eco/apply.tcl)
 	$(call final_stage,$(ECO),eco_route,ECO_DESIGN=eco ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 scripts/eco_route_sessions.sh $(TOP_OPENROAD) flow/common/eco_route_finish.tcl)
 
 # views and GDS of the changed top, with the tile's GDS merged as in release 1.1
-eco-final: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef
+eco-final: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/spares.tsv
 
 $(ECO)/final.sum: $(ECO)/eco_routed.odb FORCE
 	$(call checksum,$(ECO)/eco_routed.odb flow/common/final.tcl flow/common/spare_cells.tcl flow/common/asap7.tcl $(FINAL_KIT)/rcx_patterns.rules,)
@@ -108,3 +108,7 @@ eco-gds-layers: $(ECO)/final.gds
 	$(PYTHON_EXE) scripts/gds_layers_diff.py --threads 2 --top lane_tile --allow none $(FINAL_TOP)/final.gds $(ECO)/final.gds \
 	  | tee $(ECO)/checks/gds_layers_tile.txt
 	@grep -q "^PASS" $(ECO)/checks/gds_layers.txt && grep -q "^PASS gds layers: no layer changed" $(ECO)/checks/gds_layers_tile.txt
+
+# every spare of the changed top by kind and lane region, used or free
+$(ECO)/reports/spares.tsv: $(ECO)/final.odb flow/eco/spares.tcl
+	$(call final_stage,$(ECO),spares,SPARE_DB=$(ECO)/final.odb SPARE_REPORT=$@ $(OPENROAD) flow/eco/spares.tcl)

@@ -44,5 +44,5 @@ puts [format "eco %s %s: setup wns %.3f ps, tns %.1f ps; hold wns %.3f ps, tns %
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts [format "eco %s %s: through the patch, setup %.3f ps, hold %.3f ps" $corner $mode \
-  [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay max -through $through] 0] slack]] \
-  [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay min -through $through] 0] slack]]]
+  [get_property [lindex [find_timing_paths -path_delay max -through $through] 0] slack] \
+  [get_property [lindex [find_timing_paths -path_delay min -through $through] 0] slack]]
