@@ -231,6 +231,15 @@ signoff:
 	@grep -q "^SIGNOFF PASS" build/signoff/lane_tile.log && grep -q "^SIGNOFF PASS" build/signoff/estimator.log \
 	  && grep -q "^SIGNOFF PASS" build/signoff/estimator_eco.log
 
+# release 1.1 alone: both levels and their sign-off, without the ECO of release 1.2
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) --no-print-directory -j2 tile-early-views top-synth
+	$(MAKE) --no-print-directory -j2 tile-routed top-routed
+	$(MAKE) --no-print-directory -j2 signoff-lane-tile top-final
+	$(MAKE) --no-print-directory -k -j4 signoff-estimator checks
+	@grep -q "^SIGNOFF PASS" build/signoff/lane_tile.log && grep -q "^SIGNOFF PASS" build/signoff/estimator.log
+
 # the tile from its tree to its routed views, and the top from its synthesis to its routing
 tile-routed:
 	$(MAKE) --no-print-directory tile-route tile-eco tile-final

@@ -112,3 +112,26 @@ eco-gds-layers: $(ECO)/final.gds
 # every spare of the changed top by kind and lane region, used or free
 $(ECO)/reports/spares.tsv: $(ECO)/final.odb flow/eco/spares.tcl
 	$(call final_stage,$(ECO),spares,SPARE_DB=$(ECO)/final.odb SPARE_REPORT=$@ $(OPENROAD) flow/eco/spares.tcl)
+
+# picture of the changed top: the used spares and their nets over the free spares and blocks
+.PHONY: eco-picture
+
+eco-picture: $(ECO)/final.odb flow/eco/picture_boxes.tcl scripts/eco_picture.py
+	PICTURE_DB=$(ECO)/final.odb PICTURE_BOXES=$(ECO)/picture_boxes.txt $(OPENROAD) flow/eco/picture_boxes.tcl
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO)/picture_boxes.txt $(ECO)/eco_picture.png 2400
+
+# Hand-off views of release 1.1 in a folder of their own, and the two releases' abstracts
+# compared: a metal-only change inside the outline leaves the abstract as it was.
+.PHONY: handoff-1.1 handoff-lef-compare
+
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP_DIR=$(FINAL_TOP) HANDOFF_OUT=build/handoff_1_1
+
+handoff-lef-compare:
+	$(MAKE) --no-print-directory build/handoff_1_1/estimator.lef HANDOFF_TOP_DIR=$(FINAL_TOP) HANDOFF_OUT=build/handoff_1_1
+	$(MAKE) --no-print-directory build/handoff/estimator.lef
+	@if cmp build/handoff_1_1/estimator.lef build/handoff/estimator.lef; then \
+	  echo "PASS handoff LEF: release 1.2's abstract equals release 1.1's"; \
+	else \
+	  diff build/handoff_1_1/estimator.lef build/handoff/estimator.lef | head -20; \
+	  echo "FAIL handoff LEF: the abstracts differ"; exit 1; fi

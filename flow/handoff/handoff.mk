@@ -1,5 +1,6 @@
 HANDOFF_OUT ?= build/handoff
-HANDOFF_TOP_DIR ?= build/estimator
+# release 1.2, the ECO on the top of release 1.1; make handoff-1.1 writes that release's views
+HANDOFF_TOP_DIR ?= build/eco
 HANDOFF_TILE_DIR ?= build/lane_tile
 
 # Inputs by absolute path, so that none of them matches a rule of the flow and starts a
