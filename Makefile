@@ -224,8 +224,8 @@ ci:
 # run's folder, and the target fails unless both levels pass and every own check passes.
 .PHONY: signoff signoff-lane-tile signoff-estimator signoff-estimator-eco tile-routed top-routed
 signoff:
-	$(MAKE) --no-print-directory -j2 tile-early-views top-synth
-	$(MAKE) --no-print-directory -j3 tile-routed top-routed eco-patch
+	$(MAKE) --no-print-directory -j3 tile-early-views top-synth eco-patch
+	$(MAKE) --no-print-directory -j2 tile-routed top-routed
 	$(MAKE) --no-print-directory -j2 signoff-lane-tile eco-final
 	$(MAKE) --no-print-directory -k -j6 signoff-estimator signoff-estimator-eco checks checks-eco eco-reports eco-gds-layers
 	@grep -q "^SIGNOFF PASS" build/signoff/lane_tile.log && grep -q "^SIGNOFF PASS" build/signoff/estimator.log \

@@ -423,3 +423,150 @@ these targets:
      - no plain flop left, four chains from ``scan_in[j]`` to
        ``scan_out[j]`` through every scan flop but the spares, lengths
        within one, one clock root in each chain
+
+Metal-only ECO
+==============
+
+A functional change after release is made on the routed top of the last
+release with its spare cells alone, so that only metal and via masks
+change. Release 1.2 adds STATUS bit 25 this way. The frozen release's RTL,
+benches, vectors and stage scripts stay as they are, and ``make signoff``
+still builds that release with the same stage checksums before the change
+(``make signoff-1.1`` builds release 1.1 alone).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Stage
+     - Scripts
+     - Output
+     - Work
+   * - source
+     - ``eco/*.patch``
+     - ``build/eco/source/``
+     - copy of ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``macros/``
+       with the patches applied in name order, and the vectors written
+       again by the patched generator
+   * - synthesis
+     - ``flow/estimator/config.mk``
+     - ``build/eco/synth.v``
+     - the patched RTL with the release's synthesis settings, in a folder
+       of its own; sign-off's reference for the change (``files.synth``)
+   * - cones
+     - ``flow/eco/cones.py``
+     - ``build/eco/patch.tsv``, ``build/eco/cones/``
+     - both synthesized netlists cut at every register, clock gate,
+       memory and tile; the changed next states found and each mapped
+       onto the spare kinds
+   * - apply and route
+     - ``flow/eco/apply.tcl``, ``flow/eco/place_patch.py``,
+       ``flow/common/eco_route.tcl``
+     - ``build/eco/eco_routed.odb``, ``build/eco/reports/``
+     - the patch's gates put on free spares of the routed top, long nets
+       repeated by spare buffers, the changed nets routed by the
+       wire-keeping stage with every other wire held
+   * - final
+     - ``flow/common/final.tcl``, ``flow/common/gds.mk``
+     - ``build/eco/final.*``
+     - supplies, spare check, netlist, extraction and the GDS with the
+       tile's GDS merged, as for the release
+   * - reports and checks
+     - ``flow/eco/timing.tcl``, ``flow/eco/spares.tcl``,
+       ``scripts/gds_layers_diff.py``
+     - ``build/eco/reports/``, ``build/eco/checks/``
+     - setup and hold at SS and FF in both modes, the spares by kind and
+       lane region, the project's own checks, and the layer comparison of
+       both releases' GDS at the top and in the tile's cell
+
+Changed registers
+-----------------
+
+Both netlists are flattened and every sequential cell, memory and tile is
+cut out (``expose -evert``): its outputs become inputs and its inputs
+outputs, so that each design is one combinational block whose outputs are
+the next states of the registers and the memories' and tile's inputs.
+Yosys builds the miter of the two blocks, and ABC's SAT sweep merges the
+two sides of every output that it proves equal. Each output left apart is
+refuted by a SAT counterexample of its own, so every output is either
+proved equal or shown to differ. For STATUS bit 25, 12,345 outputs are
+proved equal and 8 differ: the D inputs of bit 25 of each lane's read word
+(``lane_read_word[32n+25]``).
+
+Patch
+-----
+
+Each changed pin is driven by
+
+    new = (old & ~(old_fn & ~new_fn)) | (new_fn & ~old_fn)
+
+where ``old`` is the net on the pin in the routed database and ``old_fn``
+and ``new_fn`` are its functions in the two netlists over the cut's
+inputs. Every existing gate is kept, and the patch only adds what the new
+function needs. ABC collapses the function to BDDs, which drops every
+input it does not depend on, and maps it onto the spare kinds (a Liberty
+file cut out of the kit's LVT library at run time). Each pin is mapped on
+its own, so that no gate is shared between lanes, with four ABC scripts,
+and the mapping with the fewest gates is kept: 13 gates a lane, 104 in all.
+The leaves are register outputs (``QN`` of the ``SDFH`` flops) and the old
+nets.
+
+A gate may take a spare of another kind, with inputs joined or left on the
+group's tie (low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spares that serve
+   * - inverter
+     - ``inv``; ``nand2``, ``nor2``, ``aoi21`` or ``oai21`` with all
+       inputs joined
+   * - ``nand2``
+     - ``nand2``; ``aoi21`` with ``B`` low; ``oai21`` with ``A2`` low
+   * - ``nor2``
+     - ``nor2``; ``aoi21`` with ``A1`` and ``A2`` joined
+   * - ``aoi21``, ``oai21``
+     - their own kind
+
+The placer (``place_patch.py``) assigns the gates to free spares by
+simulated annealing from a greedy start, with a fixed seed. It lowers the
+latest arrival at the changed pins under a net delay model fitted to the
+placed top (a gate delay, plus terms linear and quadratic in the net's
+half-perimeter), and a little of the sum of the net delays. A leaf is taken
+from the copy of its net behind buffers nearest to the gate, never behind
+a hold delay cell. Where the patch's loads on a net lie more than 80 um
+from its driver, the free spare buffer nearest to the middle of the way
+takes them, if it shortens both pieces.
+
+Rerouted nets
+-------------
+
+The nets that the patch changes are the gates' and buffers' outputs, the
+tie nets of the groups whose inputs change, the leaves' nets, which gain
+loads, and the old nets of the changed pins, which lose the pin. The
+wire-keeping stage routes exactly these (``eco route: ... nets to route``
+in ``build/eco/logs/apply.log``), and its check rounds release the kept
+neighbours of each finding with a routed net, which are routed again as
+well. The bound of the sign-off goal ``nets_rerouted`` is twice the nets
+that the patch changes.
+
+Procedure for the next change
+-----------------------------
+
+#. Write the RTL change, the bench's checks of it and any model change as
+   patches in ``eco/`` (``diff -u --label a/PATH --label b/PATH``), with
+   every check of the bench kept.
+#. Run ``make eco-source`` and ``signoff run signoff/estimator_eco.toml
+   --only design,bench,mutants``, and see the patched bench fail on the
+   released RTL.
+#. Run ``make eco-patch`` and read ``build/eco/logs/cones.log``: the
+   changed next states must be the registers the change is meant to touch.
+#. Run ``make eco-final``. ``ECO_ESTIMATE=1`` on ``flow/eco/apply.tcl``
+   times the placed patch at SS on placement parasitics before any route.
+#. Set the goal ``nets_rerouted`` from the route's count, and run
+   ``make signoff-estimator-eco checks-eco eco-gds-layers eco-reports``.
+#. Release with ``make release-estimator-eco`` and ``make handoff``.

@@ -53,6 +53,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# twice the 232 nets that the patch changes, for the neighbours that the route's check rounds
+# release (flow manual, Rerouted nets)
+[[goal]]
+figure = "nets_rerouted"
+max = 464
+
 # feed points under the bumps, written with the power grid
 [[rebuilt]]
 committed = "signoff/estimator_power_sources.toml"
