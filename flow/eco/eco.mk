@@ -60,15 +60,19 @@ $(ECO)/patch.tsv: $(ECO)/patch.sum
 	  --tile-ports $(TOP)/lane_tile_ports.v --work $(ECO)/cones --patch $@)
 
 # The patch on spare cells of the routed top of release 1.1, routed by the wire-keeping stage.
-# Its thread count is in the checksum, because the router's result depends on it.
+# Its thread count is in the checksum, because the router's result depends on it. The stage's
+# check rounds are raised from 10 to 25: in the trial on the top of runs/028 one finding was
+# left after the tenth, and the stage then routes every net again, which no metal-only change
+# may do.
+ECO_ROUTE_ROUNDS := 25
 eco-route: $(ECO)/eco_routed.odb
 
 $(ECO)/route.sum: $(ECO)/patch.tsv $(FINAL_TOP)/final.odb FORCE
-	$(call checksum,$(ECO)/patch.tsv $(FINAL_TOP)/final.odb flow/eco/apply.tcl flow/eco/place_patch.py flow/common/spare_cells.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh $(TOP_COMMON),$(TOP_THREADS))
+	$(call checksum,$(ECO)/patch.tsv $(FINAL_TOP)/final.odb flow/eco/apply.tcl flow/eco/place_patch.py flow/common/spare_cells.tcl flow/common/routing.tcl flow/common/eco_route.tcl flow/common/eco_route_finish.tcl scripts/eco_route_sessions.sh $(TOP_COMMON),$(TOP_THREADS) $(ECO_ROUTE_ROUNDS))
 
 $(ECO)/eco_routed.odb: $(ECO)/route.sum
 	$(call final_stage,$(ECO),apply,ECO_START=$(FINAL_TOP)/final.odb ECO_PATCH=$(ECO)/patch.tsv $(TOP_OPENROAD) flow/eco/apply.tcl)
-	$(call final_stage,$(ECO),eco_route,ECO_DESIGN=eco ECO_STAGE=eco ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 scripts/eco_route_sessions.sh $(TOP_OPENROAD) flow/common/eco_route_finish.tcl)
+	$(call final_stage,$(ECO),eco_route,ECO_DESIGN=eco ECO_STAGE=eco ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 scripts/eco_route_sessions.sh $(TOP_OPENROAD) flow/common/eco_route_finish.tcl)
 
 # views and GDS of the changed top, with the tile's GDS merged as in release 1.1
 eco-final: $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/spares.tsv
