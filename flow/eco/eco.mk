@@ -83,8 +83,9 @@ $(ECO)/final.sum: $(ECO)/eco_routed.odb FORCE
 $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.sum
 	$(call final_stage,$(ECO),final,FINAL_DESIGN=estimator FINAL_DB=$(ECO)/eco_routed.odb FINAL_DIR=$(ECO) $(OPENROAD) flow/common/final.tcl)
 
-$(ECO)/gds.sum: $(ECO)/final.def $(FINAL_TOP)/lane_tile.gds $(FINAL_TOP_LEFS) $(FINAL_CELL_GDS) $(FINAL_STREAM_SCRIPTS) FORCE
-	$(call checksum,$(filter-out FORCE,$^),$(FINAL_SIGNAL_VIAS) $(FINAL_TOP_EMPTY))
+# The tile's copy for the merge is written by the top's own stream, so that stream comes first.
+$(ECO)/gds.sum: $(ECO)/final.def $(FINAL_TOP)/final.gds $(FINAL_TOP_LEFS) $(FINAL_CELL_GDS) $(FINAL_STREAM_SCRIPTS) FORCE
+	$(call checksum,$(filter-out FORCE $(FINAL_TOP)/final.gds,$^) $(FINAL_TOP)/lane_tile.gds,$(FINAL_SIGNAL_VIAS) $(FINAL_TOP_EMPTY))
 
 $(ECO)/final.gds: $(ECO)/gds.sum
 	$(call final_technology,$(ECO),$(FINAL_TOP_LEFS))
