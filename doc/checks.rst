@@ -237,6 +237,16 @@ is moved or swapped shows in the device layers of the top cell although
 the cell itself is unchanged. A cell swapped for one of identical
 geometry is not seen.
 
+``make eco-gds-layers`` runs the same script twice on release 1.1's
+top and release 1.2's, both streamed with the tile's GDS merged: once on
+the top cell with the layers above, and once on the ``lane_tile`` cell
+(``--top lane_tile``) with ``--allow none``, so that any change in the
+tile fails. Its tables go to ``build/eco/checks/gds_layers.txt`` and
+``gds_layers_tile.txt``.
+
+``make checks-eco`` runs ``make checks`` on release 1.2's top
+(``CHECK_TOP_DB``) in ``build/eco/checks/``.
+
 ``make check-gds-layers-bad`` makes altered copies of
 ``build/lane_tile/final.gds`` (``CHECK_TILE_GDS``) with
 ``scripts/gds_layers_diff_cases.py`` and keeps them in

@@ -552,7 +552,11 @@ wire-keeping stage routes exactly these (``eco route: ... nets to route``
 in ``build/eco/logs/apply.log``), and its check rounds release the kept
 neighbours of each finding with a routed net, which are routed again as
 well. The bound of the sign-off goal ``nets_rerouted`` is twice the nets
-that the patch changes.
+that the patch changes. For release 1.2 the patch changes 232 nets, so the
+bound is 464. The stage runs at most 25 check rounds here
+(``ECO_ROUTE_ROUNDS``, 10 in the last repairs): after its last round it
+routes every net again, which a metal-only change must not do, and the
+trial of ``runs/029`` ended its tenth round with one finding left.
 
 Procedure for the next change
 -----------------------------

@@ -403,6 +403,15 @@ holds every other wire as a fixed special wire while the router runs and
 puts it back unchanged (``make tile-eco-proof``). The final stage of each
 level checks that every spare that is not in use is still whole and tied.
 
+Release 1.2 uses top spares for its change (STATUS bit 25): 104 logic
+gates and 18 buffers, all in the spine around the register bank. The
+spares used and left, by kind and lane region, are in ``runs/029``
+(``build/eco/reports/spares.tsv``), and the tile's spares are all left.
+A gate of an ECO may take a spare of another kind with inputs joined or
+left on the tie (flow manual, Metal-only ECO). The spares near the
+register bank are used up: a later change there must reach spares more
+than 150 um away.
+
 Release 1.0 has no spare cells; release 1.1 has them at both levels
 (``runs/028``). The last repair of both levels, and the top's second hold
 pass, are routed by the same wire-keeping stage: in ``runs/028`` the tile's
@@ -590,8 +599,11 @@ Open items
 
 Both levels give SIGNOFF PASS, and SIGNOFF PASS under
 ``signoff run --release``, on release 1.1: one ``make signoff`` from an
-empty ``build/`` on commit ``1cf4345``, and ``make handoff`` built these
-views from it (``runs/028``). Release 1.0 (commit ``0b3819c``,
+empty ``build/`` on commit ``1cf4345``, and ``make handoff-1.1`` builds
+its views (``runs/028``). Release 1.2 (``runs/029``) is not signed off:
+its change on spare cells misses setup at SS and the slew limit on its
+new paths, as the first two rows give, and ``make handoff`` builds its
+views with those misses in them. Release 1.0 (commit ``0b3819c``,
 ``runs/019``) stays buildable. What the sign-off leaves as estimates, and
 what integration should know:
 
@@ -602,6 +614,16 @@ what integration should know:
    * - Item
      - Figure
      - Run
+   * - release 1.2: setup of the flagged bit's paths
+     - up to -405.3 ps at SS into bit 25 of six lanes' read word registers
+       (trial build), passing at FF; since every word read from those
+       lanes passes bit 25 through the patch, bit 25 of any lane register
+       read may be wrong on a slow part at 1.125 GHz
+     - ``runs/029``
+   * - release 1.2: slew on the change's nets
+     - 137 pins over the 320 ps limit at SS (worst 638 ps), 16 at FF, some
+       of them on existing flop outputs that the change loads
+     - ``runs/029``
    * - top hold at the capture inputs
      - +9.4 ps at FF (``cap5_word[10]``), +16.1 ps at TT (``cap0_word[19]``)
        and +9.0 ps at SS (``cap0_word[20]``), each into its lane's capture

@@ -3,7 +3,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: layout_picture.py BOXES PNG WIDTH, with BOXES from scripts/layout_boxes.tcl
+# usage: layout_picture.py BOXES PNG WIDTH, with BOXES from scripts/layout_boxes.tcl or
+# flow/eco/picture_boxes.tcl
 boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
 colours = {
@@ -14,8 +15,11 @@ colours = {
     "slice": 0xe8a02a,
     "tap": 0x606060,
     "macro": 0xc04040,
+    "spare": 0x9fbfdf,
+    "net": 0x2060c0,
+    "used": 0x20a020,
 }
-order = ["logic", "buffer", "flop", "tap", "slice", "macro", "die"]
+order = ["logic", "buffer", "flop", "tap", "slice", "macro", "spare", "net", "used", "die"]
 
 layout = db.Layout()
 layout.dbu = 0.001

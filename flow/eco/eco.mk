@@ -121,9 +121,9 @@ $(ECO)/reports/spares.tsv: $(ECO)/final.odb flow/eco/spares.tcl
 # picture of the changed top: the used spares and their nets over the free spares and blocks
 .PHONY: eco-picture
 
-eco-picture: $(ECO)/final.odb flow/eco/picture_boxes.tcl scripts/eco_picture.py
+eco-picture: $(ECO)/final.odb flow/eco/picture_boxes.tcl scripts/layout_picture.py
 	PICTURE_DB=$(ECO)/final.odb PICTURE_BOXES=$(ECO)/picture_boxes.txt $(OPENROAD) flow/eco/picture_boxes.tcl
-	$(PYTHON_EXE) scripts/eco_picture.py $(ECO)/picture_boxes.txt $(ECO)/eco_picture.png 2400
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/picture_boxes.txt $(ECO)/eco_picture.png 2400
 
 # Hand-off views of release 1.1 in a folder of their own, and the two releases' abstracts
 # compared: a metal-only change inside the outline leaves the abstract as it was.

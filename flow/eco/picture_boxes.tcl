@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
     puts $file [box_line spare [$inst getBBox]]
     continue
   }
-  puts $file [box_line used [$inst getBBox]]
+  # grown, so that a cell of a few um shows at the picture's scale
+  set box [$inst getBBox]
+  set grow [expr {round(1.5 * $dbu)}]
+  puts $file "used [expr {([$box xMin] - $grow) / $dbu}] [expr {([$box yMin] - $grow) / $dbu}] [expr {([$box xMax] + $grow) / $dbu}] [expr {([$box yMax] + $grow) / $dbu}]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [string match *_tie [$net getName]]} continue

@@ -29,6 +29,16 @@ only the nets it changes and keeps every other wire, and a top clock tree
 that needs 457 hold buffers at routing and last repair where release 1.0
 needed 5,388.
 
+Release 1.2 (below, `runs/029`) adds STATUS bit 25 (flagged) to every
+lane as a metal-only change on the routed top of release 1.1, made with
+the top's spare cells alone. It is not signed off: the change is
+equivalent to the patched RTL, changes no cell and no layer below M1, and
+passes every other check of its sign-off configuration, but its new paths
+miss setup at SS by up to 405 ps and the slew limit on their long nets,
+because the spares near the register bank cannot hold the patch
+(`signoff/pending`). Release 1.1 stays the signed-off release, and
+`make signoff-1.1` builds it alone.
+
 Release 1.0 (commit `0b3819c`) stays buildable and is described in its
 own section (`runs/019`).
 
@@ -78,28 +88,39 @@ module (`$PYTHON_EXE`), the ASAP7 kit and the `signoff` command, which is
 the project's sign-off: only its verdict SIGNOFF PASS signs the design off.
 
     make ci              # the test command: what CI runs
-    make signoff         # both levels from RTL to GDS, signoff at each, own checks
-    make handoff         # hand-off views of the top into build/handoff
+    make signoff         # both levels and release 1.2's ECO, signoff of each, own checks
+    make signoff-1.1     # release 1.1 alone: both levels, their signoff and own checks
+    make handoff         # hand-off views of release 1.2's top into build/handoff
+    make handoff-1.1 handoff-lef-compare   # release 1.1's views, and the two abstracts compared
+    make eco-source eco-patch eco-final    # release 1.2's patched copy, its cones, the changed top
+    make checks-eco eco-gds-layers eco-reports eco-picture   # own checks and reports of the change
     make checks          # the project's own checks on the final databases
     make checks-bad      # each own check on a damaged input, which it must fail
     make check-gds-layers GDS_BEFORE=... GDS_AFTER=...   # metal-only change between two streams
     make tile-eco-proof  # a spare buffer routed by the last repair's stage on a scratch tile
     make top-baseline BASELINE_BUILD=... BASELINE_DIR=...   # hold buffers, cells, clock arrivals of the top
     make signoff-lane-tile signoff-estimator SIGNOFF_JOBS=6
-    make release-lane-tile release-estimator SIGNOFF_JOBS=6   # the release bars
+    make release-lane-tile release-estimator release-estimator-eco SIGNOFF_JOBS=6   # the release bars
 
 `make ci` runs `scripts/ci.sh`: `signoff run` with the groups lock, design,
-bench, mutants and coverage at both levels, the lane tile through global
+bench, mutants and coverage at both levels, release 1.2's patch applied to
+a copy of the sources with the groups lock, design, bench and mutants of
+its configuration, the lane tile through global
 placement with its constraint, supply and floorplan checks and its early
 sign-off, and the top's synthesis with its early sign-off and its floorplan
-check. It closes with a line of the form `5 passed, 0 failed`.
+check. It closes with a line of the form `6 passed, 0 failed`. The patch needs
+`patch`, which `.ci/run` installs.
 
-`make signoff` runs the top's synthesis beside the tile's flow up to its
-clock tree, writes the tile's early views, places, clocks and routes the
-top on them beside the tile's routing and last repair, runs the tile's
-sign-off beside the top's last repair and GDS, and the top's sign-off beside
-`make checks` (logs in `build/signoff/`). It fails unless both levels give
-SIGNOFF PASS and every own check passes. The routing stages depend on the
+`make signoff` runs the top's synthesis and the ECO's patched synthesis
+and cones beside the tile's flow up to its clock tree, writes the tile's
+early views, places, clocks and routes the top on them beside the tile's
+routing and last repair, runs the tile's sign-off beside the top's last
+repair, GDS and release 1.2's change, and the sign-off of release 1.1's
+top and of the ECO's configuration beside `make checks`, `make
+checks-eco`, the ECO's timing reports and its GDS layer comparison (logs in
+`build/signoff/`). It fails unless all three configurations give SIGNOFF
+PASS and every own check passes, so it fails on release 1.2 as long as
+the ECO's misses stand. The routing stages depend on the
 thread count, which is part of their checksum: the recorded runs used
 `THREADS=6`. In `runs/015` the whole rebuild ran from an empty `build/` on the shared
 machine, in about 6 h 50 min from the first synthesis to the end of the
@@ -226,6 +247,40 @@ Open items of `signoff/pending` for 1.1, one line each:
 
 * `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with one functional change made in metal alone:
+STATUS bit 25 (flagged) is 1 while the lane's results valid bit is 1 and
+its FLAGS register is not 0 (interface manual, Lane registers). The RTL,
+benches, vectors and stage scripts of release 1.1 are unchanged. The
+change is the patch in `eco/` (register file, top testbench, reference
+model), applied by make to a copy in `build/eco/source/`; the patched RTL
+synthesized with release 1.1's settings; a script that finds the changed
+next states and maps them onto the top's spare kinds
+(`flow/eco/cones.py`); and a script that puts the patch on spare cells of
+the routed top of release 1.1 and routes it with the wire-keeping stage
+(`flow/eco/apply.tcl`). Its sign-off configuration is
+`signoff/estimator_eco.toml`, with the top's locked limits, a `[frozen]`
+table and its own goals. The procedure is in the flow manual (Metal-only
+ECO). Its figures come from the release build of `runs/029` (commit
+`REL12_COMMIT`), and from the trial builds on release 1.1's databases where
+the table says so.
+
+| Target of 1.2 | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+REL12_TABLE
+
+The release build ran as one `make signoff` from an empty `build/` that
+was stopped twice and started again in the same folder after a fix of the
+Makefile (`runs/029`); every stage ran once.
+
+Open items of `signoff/pending` for 1.2, one line each:
+
+* `accumulator_saturation`: mutants in the accumulator saturation survive the top bench (a 256-word pass cannot reach 2^23); the tile bench catches them
+* `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
+* `estimator_eco:slack:setup/func/*`: the change misses setup at SS (and TT) on 6 of its 8 paths, because the spares near the register bank hold half of the 104 gates; three attempts, best -405.3 ps
+* `estimator_eco:electrical:*`: the change's long nets on x1 spares exceed the 320 ps slew limit; same cause and attempts
 
 ## Layout of the repository
 
