@@ -30,7 +30,46 @@ empty ``build/``:
   release build ran once, from an empty ``build/``, but not in one
   uninterrupted command.
 
-RELEASE_BUILD_RESULTS
+Results of the release build
+----------------------------
+
+Wall times: 2,375 s for the first start, 2,626 s for the second and
+7,998 s for the third, which ended with the two top sign-offs and both
+``make checks`` runs; ``make release-lane-tile`` and
+``make release-estimator-eco`` ran beside it (2,666 s for the second).
+
+* ``lane_tile``: SIGNOFF PASS (26 checks), SIGNOFF PASS under
+  ``--release`` (27).
+* ``estimator`` (release 1.1's top, rebuilt with the same stage
+  checksums): SIGNOFF PASS (29 checks). Its last repair's route logged the
+  same 934 nets routed and 34,213 kept as ``runs/028``.
+* ``estimator_eco`` under ``--release``: SIGNOFF FAIL, 28 passed, failed
+  ``slack`` (setup -405.3 ps at SS, -64.1 ps at TT), ``electrical`` and
+  ``record`` (no row of ``estimator_eco`` in ``runs/signoff.csv``, since
+  no run of it has passed to record). ``frozen``, ``equiv``, ``routing``,
+  ``drc``, ``lvs``, ``ir``, ``power``, ``goals`` and ``levels`` pass:
+  cells added, removed, resized and moved 0, nets rerouted 363, power
+  312.89 mW at TT (1.1: 312.88), IR 1.70% VDD and 1.81% VSS, hold +8.9 ps.
+  The run of the same configuration without ``--release`` in
+  ``make signoff`` did not write its verdict; its log stops after
+  ``crossings``.
+* ``make checks`` passed on release 1.1's top. ``make checks-eco`` on
+  release 1.2's: scan (41 chains), four-state, slice and layout pass, and
+  flat timing fails on the change's setup (``FAIL flat func SS: setup wns
+  -405.3 ps``).
+* ``make eco-gds-layers``: ``PASS gds layers: M1, M2, V1, V2, M3, V3, M4,
+  V4, M5, V5, M6, V6, M7 changed`` at the top, and ``PASS gds layers: no
+  layer changed`` in the tile's cell (``runs/029_release_1_2/``).
+* The route of the change (``eco_route_lines.txt``): 232 nets to route,
+  367 routed and 34,830 kept, 0 held nets changed, the same counts as the
+  trial with 4 threads.
+
+``make handoff`` (release 1.2's views) and ``make handoff-lef-compare``
+were not run for this record; the session ended first.
+
+``runs/estimator_eco.png`` shows the changed top from this build: the
+used spares in green, their nets in blue, the free spares in light blue,
+the tiles and memories in red.
 
 Changed registers and patch
 ---------------------------

@@ -288,6 +288,15 @@ routing.
      - 0
      - tile: 0; top: 0 (sign-off's routing check passes at both levels)
      - tile 23.73 mW, top 312.88 mW at TT; tile 460 nets routed, 41,914 kept; top 934 and 127 routed, 34,213 and 35,076 kept
+   * - 029
+     - lane_tile, estimator and estimator_eco
+     - release 1.2: STATUS bit 25 as a metal-only ECO on release 1.1's top, ``make signoff`` from an empty ``build/`` (``b4af8d0`` to ``4eaf1c5``, started three times); tile and 1.1 top SIGNOFF PASS; ECO SIGNOFF FAIL on setup, slew and record
+     - tile +5.9 ps, top +9.2 ps, ECO -405.3 ps
+     - ECO -1,396 ps (trial)
+     - ECO +8.9 ps
+     - 0
+     - 0 (sign-off's routing check passes on the ECO)
+     - ECO 312.89 mW at TT; 0 cells added, removed, resized or moved; 363 nets rerouted, 34,830 kept
 
 Function checks of sign-off, run by CI on the RTL of this landing: both
 testbenches pass (tile 5 runs, top 8 runs, ``cycles_per_pass`` 256),

@@ -264,12 +264,26 @@ the routed top of release 1.1 and routes it with the wire-keeping stage
 `signoff/estimator_eco.toml`, with the top's locked limits, a `[frozen]`
 table and its own goals. The procedure is in the flow manual (Metal-only
 ECO). Its figures come from the release build of `runs/029` (commit
-`REL12_COMMIT`), and from the trial builds on release 1.1's databases where
+`4eaf1c5`), and from the trial builds on release 1.1's databases where
 the table says so.
 
 | Target of 1.2 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
-REL12_TABLE
+| change is metal-only: cells added, removed, resized, moved | | 0, 0, 0, 0 (`[frozen]` passes: ports, pins, pin order, outline, base layers, clock tree, and V7, M8, V8, M9 unchanged) | `runs/029` |
+| nets rerouted, at most 464 | | 363 (sign-off); the route's log: 232 nets that the patch changes, 367 routed, 34,830 kept, 0 held nets changed | `runs/029` |
+| equivalence with the resynthesized patched RTL | | passes (6 items); 8 changed next states found, 12,345 proved equal | `runs/029` |
+| GDS layers against 1.1's top, tiles merged | | no layer below M1 changed; M1 to M7 and V1 to V6 changed (the masks to make again); the tile's cell unchanged on every layer | `runs/029` |
+| spares | 392 at the top, none used | 104 gates and 18 buffers used (inv 21, buf 18, nand2 21, nor2 22, aoi21 20, oai21 20), 202 logic spares, 36 buffers and 14 flops left; by lane region in `runs/029_release_1_2/spares.tsv` | `runs/029` |
+| setup, compute clock | +9.2 ps at SS | -405.3 ps at SS, -64.1 ps at TT, met at FF (own timing +93.7 ps at FF): missed, pending | `runs/029` |
+| hold | +9.0 ps at SS, +9.4 ps at FF | +8.9 ps (worst over the corners) | `runs/029` |
+| slew and capacitance | met | 137 pins over the slew limit at SS (trial build), missed, pending | `runs/029` |
+| static IR drop, at most 2.5% | 1.70% VDD, 1.81% VSS | 1.70% VDD, 1.81% VSS | `runs/029` |
+| power at TT, within 0.1 mW of 1.1's | 312.88 mW | 312.89 mW | `runs/029` |
+| DRC, LVS, routing, antenna, grid | pass | pass (antenna not applicable) | `runs/029` |
+| sign-off within 2 ps of the ECO's own figures | | setup -405.3 ps against -405.303 ps (own, SS), FF setup +93.7 ps both | `runs/029` |
+| `make checks` | passing | on 1.2's top: scan 41 chains, four-state, slice, layout pass; flat timing fails on the same setup miss (-405.3 ps at SS) | `runs/029` |
+| SIGNOFF PASS | both levels | tile SIGNOFF PASS and under `--release` (27 checks); release 1.1's top SIGNOFF PASS (29); the ECO's configuration SIGNOFF FAIL under `--release` (28 passed; slack, electrical, record failed) | `runs/029` |
+| bench, mutants | | patched bench passes all 8 runs on the patched RTL and on the ECO's netlist (`gatesim`), fails 5 of 8 on 1.1's RTL; the drawn mutant in the new logic is caught | `runs/029` |
 
 The release build ran as one `make signoff` from an empty `build/` that
 was stopped twice and started again in the same folder after a fix of the
@@ -281,6 +295,7 @@ Open items of `signoff/pending` for 1.2, one line each:
 * `estimate_gate_clock`: a mutant inverting one estimate clock gate survives the top bench; the tile bench catches it in every run
 * `estimator_eco:slack:setup/func/*`: the change misses setup at SS (and TT) on 6 of its 8 paths, because the spares near the register bank hold half of the 104 gates; three attempts, best -405.3 ps
 * `estimator_eco:electrical:*`: the change's long nets on x1 spares exceed the 320 ps slew limit; same cause and attempts
+* `eco_flat_timing`: the own flat timing check fails on release 1.2's top on the same setup miss
 
 ## Layout of the repository
 
