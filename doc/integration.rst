@@ -188,6 +188,8 @@ Clocks
 The two clocks are asynchronous. Only the request, the acknowledge and the
 core's ready flag cross between them, each through a two-stage synchronizer
 inside the macro, so the chip needs no phase relation between the two pins.
+The handshake rules hold while the ``clk_core`` period is no longer than
+the ``clk_fabric`` period, as at the rated clocks.
 Each input, the clock pins included, is timed as driven by
 ``BUFx4_ASAP7_75t_L``. The chip's clock jitter at the pins must fit within
 the uncertainty with which the top was timed, 27 ps for setup and 8 ps for
@@ -280,11 +282,12 @@ No order between the two resets is required, because each is defined alone
   tables. The tables are cleared in the 128 cycles after release, and the
   core's ready flag stays low for a further 8 cycles and until the core sees
   the fabric side's request low. Until the flag has crossed, AHB-Lite
-  transfers end in ERROR.
+  transfers end in ERROR, except one under way whose acknowledge the core
+  raised before the reset, which can end OKAY.
 * A fabric reset returns the fabric side of the handshake to idle and
-  leaves the lanes running. Transfers in the 32 fabric cycles after the
-  fabric synchronizer releases, two fabric cycles after the pin, end in
-  ERROR.
+  leaves the lanes running. Transfers while ``rst_fabric_n`` is low and
+  until 32 fabric cycles after the fabric synchronizer releases, two fabric
+  cycles after the pin, end in ERROR.
 
 Software can therefore retry an access that ends in ERROR after either
 reset until it ends OKAY. In functional operation ``test_mode`` must be
@@ -426,7 +429,8 @@ Registers
 The AHB-Lite slave decodes a 16-bit byte address and accepts only aligned
 32-bit transfers (``ahb_hsize`` of 2). It decodes a transfer from
 ``ahb_htrans[1]`` alone, so ``ahb_htrans[0]`` is unread. It inserts wait
-states while each access crosses to the core domain and back.
+states while each access crosses to the core domain and back, as many as
+the interface manual gives (AHB-Lite slave).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Interface
 This manual gives what is seen at the ports and registers of the two levels,
 ``lane_tile`` and ``estimator``. Cycle numbers count ``clk_core`` rising edges
 unless a fabric cycle is named. Sizes follow the package ``estimator_pkg``,
-where ``TAPS`` is 40, ``VAR_LATENCY`` is 6 and ``EST_READ_LATENCY`` is 2.
+where ``TAPS`` is 32, ``VAR_LATENCY`` is 6 and ``EST_READ_LATENCY`` is 2.
 
 Arithmetic
 ----------
@@ -351,7 +351,8 @@ Lane states
 
 A lane is busy in every state but idle. It leaves idle only by the arm or
 analyse command, and returns to idle only when the analysis unit has
-written its results.
+written its results. A lane whose DSP never sends a start word, or stops
+before address 255, stays busy until a core reset.
 
 Capture
 ~~~~~~~
@@ -421,7 +422,8 @@ lane's table ``T`` and each level ``v`` (0 to 3):
    V[v] = 0                                   if C[v] = 0 (empty level)
         = min(floor(S[v] * 256 / C[v]), 2^32 - 1)   otherwise
    Vmax = the largest V[v]
-   h    = h[c] of the lane's tile, as a signed integer
+   h    = h[c] of the lane's tile after the last pass's end-of-pass update,
+          as a signed integer
 
    margin = 0x8000                            if h <= 0
           = 0x7FFF                            else if Vmax = 0
@@ -459,7 +461,13 @@ Q8.8 and ``V`` has 8 fraction bits, and the constant 49321 is
      - a table word has a saturated count or sum
 
 When the unit is done it writes VARIANCE0 to VARIANCE3, MARGIN and FLAGS,
-sets the lane's results-valid bit, and returns the lane to idle.
+sets the lane's results-valid bit and returns the lane to idle, in the same
+cycle.
+
+A lane enters analysis 2 cycles after it enters queued while the unit is
+free. It returns to idle at most 664 cycles after it enters analysis, and
+273 cycles after when ``h`` is 0 or negative or ``Vmax`` is 0. Each lane
+served before it adds at most 665 cycles to its time in queued.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -478,9 +486,10 @@ Outside a data phase ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 A transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other
 than 0, ends in ERROR at once. So does every transfer while the fabric side
-sees the core not ready, and every transfer in the 32 fabric cycles after
-the fabric reset synchronizer releases (two fabric cycles after the port). Every other transfer is passed to the core
-domain, one at a time, by a four-phase request and acknowledge:
+sees the core not ready, and every transfer while ``rst_fabric_n`` is low
+and until 32 fabric cycles after the fabric reset synchronizer releases
+(two fabric cycles after the port). Every other transfer is passed to the
+core domain, one at a time, by a four-phase request and acknowledge:
 
 1. The fabric side loads the held request (address, write flag, write
    data) and raises the request, only while it sees the acknowledge low.
@@ -491,6 +500,13 @@ domain, one at a time, by a four-phase request and acknowledge:
 3. The fabric side sees the acknowledge, completes the transfer with OKAY or
    ERROR as the core decided, and lowers the request.
 4. The core sees the request low and lowers the acknowledge.
+
+At the rated clocks a transfer passed to the core has at most 12 wait
+states, the wait for the previous transfer's acknowledge to fall included,
+and one that the core ends in ERROR has as many before its two-cycle
+response. The figure allows the request and the acknowledge the 888 ps
+that the constraints give each crossing. With crossings of no delay it
+would be 10.
 
 If the fabric side sees the core not ready while it waits, it lowers the
 request and ends the transfer with ERROR.
@@ -511,7 +527,7 @@ Global registers sit at ``haddr[15:12] = 0``, and lane N's at
    * - 0x0000
      - LANES
      - R
-     - 7:0 lane busy, 15:8 lane results valid
+     - 7:0 lane busy, 15:8 lane results valid; other bits read 0
 
 .. list-table:: Lane N
    :header-rows: 1
@@ -530,7 +546,7 @@ Global registers sit at ``haddr[15:12] = 0``, and lane N's at
      - COMMAND
      - W, idle
      - 0 arm, 1 analyse; a write with both bits set ends in ERROR, a write of
-       0 does nothing
+       0 does nothing; bits 31:2 are ignored
    * - 0x008
      - STATUS
      - R
@@ -548,7 +564,7 @@ Global registers sit at ``haddr[15:12] = 0``, and lane N's at
    * - 0x024
      - FLAGS
      - R, idle
-     - as in the table above, reset 0
+     - as in the table above, reset 0; other bits read 0
    * - 0x400 + 4k
      - ESTIMATE k
      - RW, idle
@@ -563,12 +579,12 @@ Global registers sit at ``haddr[15:12] = 0``, and lane N's at
      - bits 63:32 of bin b's table word
 
 "Idle" marks a register whose every access ends in ERROR while the lane is
-busy. STATUS pass and replay word give the pass and address being read
-from the capture memory. They hold their last values after replay and
-return to 0 at the arm command. Results valid is cleared by the arm and
-analyse commands. Flagged is 1 while results valid is 1 and the lane's
-FLAGS register is not 0, and 0 otherwise. It rises in the cycle in which
-results valid rises, since the analysis writes FLAGS and sets results
+busy. STATUS pass and replay word give the pass and address being read from
+the capture memory. They hold their last values after replay and return to
+0 at the arm command and at a core reset. Results valid is cleared by the
+arm and analyse commands. Flagged is 1 while results valid is 1 and the
+lane's FLAGS register is not 0, and 0 otherwise. It rises in the cycle in
+which results valid rises, since the analysis writes FLAGS and sets results
 valid in the same cycle, and falls with results valid at the arm and
 analyse commands and at a core reset. A poll loop on STATUS then learns in
 one read that the results are ready and whether any flag is set, and needs
@@ -608,9 +624,10 @@ Requests that meet
      - served one at a time, round robin; each lane stays busy, ready low,
        until its results are written
    * - Core reset during an AHB access
-     - the fabric side sees the core not ready, lowers its request and ends
-       the transfer with ERROR; a write lands whole or not at all, and the
-       core reset then clears the registers in any case
+     - ERROR, or OKAY where the core raised its acknowledge before the reset
+       (a read then returns the value from before the reset); a write lands
+       whole or not at all, and the core reset then clears the registers in
+       any case
    * - First access after a core reset ends
      - ERROR until the core's ready flag has crossed to the fabric side
    * - Fabric reset during an AHB access
@@ -633,10 +650,15 @@ low, every tile is reset through its lane reset register (one cycle later),
 every estimate and result is cleared, and every table is cleared in the
 128 cycles after the reset is released. The core's ready flag stays low
 through the reset, the table clear and a further 8 cycles, and until the
-core sees the fabric side's request low.
+core sees the fabric side's request low. ``capN_ready`` is low from the
+second ``clk_core`` edge after ``rst_core_n`` falls.
 
 A fabric reset alone returns the fabric side of the handshake to idle. The
 lanes, the register file and any access in flight on the core side run on.
+A transfer in its data phase when ``rst_fabric_n`` falls is dropped. From
+the first ``clk_fabric`` edge after ``rst_fabric_n`` falls until it rises,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, except for the ERROR
+response to each transfer presented in that time.
 
 In ``shift`` mode (``scan_en`` and ``test_mode`` high) both clock ports
 carry 10 ns test clocks and the reset synchronizers pass their reset port

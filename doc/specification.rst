@@ -228,7 +228,8 @@ AHB-Lite slave, which ``clk_fabric`` clocks. Only three signals cross
 between the domains, each through a two-stage synchronizer: the request,
 the acknowledge and the core's ready flag. The held request and the held
 read data cross as qualified data, stable while the signal that qualifies
-them is high.
+them is high. The clocks may have any phase. The handshake rules hold
+while the ``clk_core`` period is no longer than the ``clk_fabric`` period.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Every other flip-flop has a synchronous
