@@ -21,11 +21,11 @@ First review
      - Fix
      - Covered by
    * - R1
-     - All eight lanes finish their passes together. Analysis takes at least
-       128 cycles a lane, so the last lane waits about 900 cycles. With ready
-       raised at the end of replay, that lane's DSP starts a new burst, the
-       capture clears its table and the next pass rewrites ``h[c]``, and the
-       lane is analysed as four empty levels.
+     - All eight lanes finish their passes together. Analysis takes up to
+       665 cycles a lane, so the last lane waits up to 5,321 cycles. With
+       ready raised at the end of replay, that lane's DSP starts a new burst,
+       the capture clears its table and the next pass rewrites ``h[c]``, and
+       the lane is analysed as four empty levels.
      - serious
      - A lane stays busy, with ready low, from its start word until its
        results are written. Ready rises again only after an arm command

@@ -655,10 +655,13 @@ second ``clk_core`` edge after ``rst_core_n`` falls.
 
 A fabric reset alone returns the fabric side of the handshake to idle. The
 lanes, the register file and any access in flight on the core side run on.
-A transfer in its data phase when ``rst_fabric_n`` falls is dropped. From
-the first ``clk_fabric`` edge after ``rst_fabric_n`` falls until it rises,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low, except for the ERROR
-response to each transfer presented in that time.
+A transfer in its data phase when ``rst_fabric_n`` falls is dropped,
+except one taken while the fabric reset synchronizer still held an earlier
+reset, whose ERROR response completes. From the first ``clk_fabric`` edge
+after ``rst_fabric_n`` falls until it rises, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low, except for those ERROR responses and the one to each
+transfer presented in that time. At power-up, when the flip-flops start
+unknown, this holds from the second edge.
 
 In ``shift`` mode (``scan_en`` and ``test_mode`` high) both clock ports
 carry 10 ns test clocks and the reset synchronizers pass their reset port
